@@ -168,8 +168,8 @@ Bits     Field      Use
 
 ``clk`` runs at 1.25 ns. The AXI4-Lite clock ``axi_clk`` is ``clk`` gated by
 ``axi_clk_en``. The gate latches ``axi_clk_en`` while ``clk`` is low, so
-``axi_clk`` rises at the ``clk`` edges at whose end ``axi_clk_en`` was 1 during
-the cycle before. The controller drives ``axi_clk_en`` high in alternate
+``axi_clk`` rises at a ``clk`` edge when ``axi_clk_en`` was 1 in the cycle
+ending at that edge. The controller drives ``axi_clk_en`` high in alternate
 cycles, so ``axi_clk`` runs at 2.5 ns. An AXI4-Lite master drives its
 signals from ``axi_clk`` rising edges and samples the slave's outputs at them.
 
@@ -337,16 +337,16 @@ from it. A clean entry is the only entry of its block. The outcomes are given
 below. The new way is the lowest-numbered free way, or else the
 lowest-numbered clean way.
 
-===================================  ========  ==========================================
-Newest entry of the block            Status    Change
-===================================  ========  ==========================================
-dirty in the current epoch           hit       none, no write-back
-clean                                hit       becomes dirty in the current epoch
-dirty in a frozen epoch              copied    new way becomes dirty in the current
-                                               epoch, source slot given
-none                                 allocated new way becomes dirty in the current epoch
-dirty frozen or none, no new way     set full  none, no write-back
-===================================  ========  ==========================================
+================================  =========  ==============================================
+Newest entry of the block         Status     Change
+================================  =========  ==============================================
+dirty in the current epoch        hit        none, no write-back
+clean                             hit        becomes dirty in the current epoch
+dirty in a frozen epoch           copied     new way becomes dirty in the current epoch,
+                                             source slot given
+none                              allocated  new way becomes dirty in the current epoch
+dirty frozen or none, no new way  set full   none, no write-back
+================================  =========  ==============================================
 
 Every entry that becomes dirty in the current epoch sets its slot bit in the
 current epoch's bitmap.
@@ -374,11 +374,12 @@ epochs are open.
 
 A fence passes the merge stage in order with the lookups around it. Lookups
 issued before it act in the old epoch and lookups issued after it in the new
-one. At merge the current epoch becomes frozen, the next epoch (modulo 4)
-becomes current, and RESPONSE_COUNT is copied into FENCE_RESPONSESe of the
-epoch e that was frozen. RESPONSE_COUNT counts host lookups at merge, so it
-includes responses that are still in the pipeline or the response queue. An
-epoch may be sealed once the fence that froze it has passed the write stage.
+one. At merge the next epoch (modulo 4) becomes current, and RESPONSE_COUNT is
+copied into FENCE_RESPONSESe of the epoch e that was current. RESPONSE_COUNT counts host lookups at merge, so it
+includes responses that are still in the pipeline or the response queue.
+Epoch e counts as frozen, in STATUS.frozen and for SEAL, from the cycle after
+its fence has passed the write stage, when every bitmap write of the lookups
+before the fence is done.
 
 5.6 Destaging and retirement
 ----------------------------
@@ -405,7 +406,7 @@ cancelled every earlier command.
 A completion is checked against the ordering table when it issues. It acts
 only when the table holds an entry of its slot and epoch and the directory
 entry at that slot is dirty in that epoch. The entry then becomes clean, or
-free if another entry of the set holds the same tag, and the table entry is
+free if another entry of the set that is not free holds the same tag, and the table entry is
 released. Any other completion is dropped, counted in COUNT_DROPPED and
 reported by cause dropped, and changes nothing.
 

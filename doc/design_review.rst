@@ -1,0 +1,145 @@
+.. ============================================================================
+.. design_review.rst
+.. Findings of the plan review and their fixes
+.. ============================================================================
+
+=================================
+Snapshot engine: design review
+=================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and were given only the requirements and the
+plan. Three readings worked concrete cases through it step by step: ordinary
+operation, limits, errors and mode changes, and the budgets of area, pins,
+timing, clocks and power. Only faults shown with a failing case were
+reported, and the plan was fixed for each. A second reading of the plan found
+cases S1 to S5, which are fixed in *Snapshot engine: interface
+specification*. Later changes to the architecture get the same review.
+
+The findings are listed below. Testbench runs are named as given to
+``+test=``, the Murphi models are run by ``make model``, and flow and
+sign-off runs are named by their record under ``runs/``. An entry marked
+planned has no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 34 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A clean slot is written and answered, a fence follows, and the scanner destages the slot before the DMA engine has written it. The completion makes the slot clean and the new data is never destaged.
+     - Serious
+     - Firmware seals a frozen epoch once the DMA engine has finished the responses counted at its fence. The scanner starts only on a sealed epoch.
+     - ``seal_order``, message model, planned
+   * - R2
+     - A duplicate completion, or one for a command sent before a core reset, makes a reallocated or swept slot clean, and its data is lost on the next miss.
+     - Serious
+     - A completion acts only when the ordering table holds its slot and epoch and the entry is dirty in that epoch. Any other completion is dropped and counted.
+     - ``completions``, message model, planned
+   * - R3
+     - A core reset in mid-traffic drops the DMA beats in both pass-through stages, and the bus has no ready to hold them back.
+     - Serious
+     - The pass-through has a separate reset ``dma_rst_n``, driven with the DMA engine and the memory controller.
+     - ``passthrough``, ``resets``, planned
+   * - R4
+     - Counters and interrupt causes on the gated ``axi_clk`` miss one-cycle core events in half of the phases, and a fence strobe from ``axi_clk`` is seen on two core edges.
+     - Serious
+     - Counters, sticky status and causes are kept on ``clk``. An action write reaches ``clk`` as one core-cycle pulse in either phase.
+     - ``axil``, planned
+   * - R5
+     - Limits were checked at issue but updated at merge. Two fences issued two cycles apart with three epochs open make a fifth epoch, and two destages issued back to back overflow a table with one entry left.
+     - Serious
+     - All credits are taken at issue, with one fence at most in flight.
+     - ``fences``, ``table_full``, pipeline model, planned
+   * - R6
+     - In ``shift`` the clock gates have their test enable at 1, OpenSTA passes no edge through them, and the flow repairs no shift hold paths that sign-off then fails.
+     - Serious
+     - The flow SDC leaves ``scan_en`` free. Only the sign-off modes hold it.
+     - Flow shift timing report, sign-off mode ``shift``, planned
+   * - R7
+     - The directory macros have no upward power path, and their current runs 42 um along M5 straps, a drop of 43 to 116 mV against 21 mV.
+     - Serious
+     - M6 straps over the macros carry the current from the M5 macro grid to M7, and the straps are denser over the directory field.
+     - Static IR run with the stated macro power and bump pitch, planned
+   * - R8
+     - A completion selects the tag of its way from the row inside the merge loop, about 250 ps more than a host lookup, which leaves no margin.
+     - Serious
+     - The ordering table holds the tag of each destage and supplies it at issue.
+     - Placed timing of the merge loop with a completion path, planned
+   * - R9
+     - With the pass-through kept inside the macro band, the bus and the channel to spine nets need most of the free M6 tracks over the macros.
+     - Serious
+     - The bus pins and register columns are spread over the whole west and east edges, which leaves 45% of the free tracks in use.
+     - Global-route congestion over the macro band with the layout picture, planned
+   * - M1
+     - An ``axi_clk_en`` that followed the divided clock would make ``axi_clk`` rise a core cycle late and use up the AXI4-Lite budget.
+     - Minor
+     - ``axi_clk_en`` is high in the core cycle that ends with a rising edge of ``axi_clk``.
+     - ``axil``, AXI4-Lite budgets at sign-off, planned
+   * - M2
+     - A generated clock defined by division assumes a 50% duty cycle, but the gate output is high for 625 ps of 2.5 ns.
+     - Minor
+     - ``axi_clk`` is defined with edges 1, 2 and 5 of ``clk``.
+     - Sign-off pulse-width checks, planned
+   * - M3
+     - Scan ports had budgets in ``shift`` only, so in ``func`` their paths were unconstrained endpoints.
+     - Minor
+     - Scan ports are constrained in both modes.
+     - Unconstrained-endpoint check of the flow in CI, planned
+   * - M4
+     - The write-back of a lookup three cycles earlier has left all registers when the later lookup merges.
+     - Minor
+     - That row is forwarded at the read stage from the write register.
+     - ``same_set``, pipeline model, planned
+   * - M5
+     - A 560 ps input budget left 650 ps inside, which uncertainty, setup and OCV used up, and a completion skid buffer in the north strip would have left 510 ps to cross 150 um.
+     - Minor
+     - Each channel is registered next to its pins.
+     - Placed timing of the port paths, planned
+   * - M6
+     - Abutted stacked macros put their M4 supply rails 0.048 um apart, under the spacing of 0.072 um.
+     - Minor
+     - Stacked macros keep at least 0.5 um apart.
+     - Routing and DRC of the first full run, planned
+   * - M7
+     - The platform bars SDF and ICG cells and maps flip-flops to DFFHQx4, which has no scan twin.
+     - Minor
+     - The flow lifts the bar, keeps DFFHQx4 out and swaps the flip-flops to SDFH by script.
+     - Synthesis log and scan chain check, planned
+   * - N1
+     - The budget reading proposed to split the 3% IR limit between the block and the controller.
+     - Not adopted
+     - The requirements share the limit between levels of one hierarchy. The block is one flat level and holds 3%, judged from feed points at the stated bump pitch.
+     - Static IR run, planned
+   * - S1
+     - Epochs sealed out of order would be destaged out of order, and older data of a block could reach the back end after newer data.
+     - Serious
+     - The scanner works only on the oldest frozen epoch and waits for its seal.
+     - ``seal_order``, message model, planned
+   * - S2
+     - After a core reset a late completion could match a new destage of the same slot and epoch and mark the slot clean too early.
+     - Serious
+     - A core reset disables destaging until DESTAGE_ENABLE, and completions are dropped meanwhile.
+     - ``completions``, ``resets``, message model, planned
+   * - S3
+     - A response count taken at the rsp handshake misses responses still queued, so firmware could seal before those writes are done.
+     - Serious
+     - The count is taken at merge.
+     - ``response_count``, planned
+   * - S4
+     - The DMA ordering rule did not keep a copy from an earlier write to its source, nor a read from reuse of its slot.
+     - Serious
+     - The DMA engine performs all accesses to one slot in response order, and a copy counts for both slots.
+     - ``cow``, message model, planned
+   * - S5
+     - A second FENCE write while a fence waits had no defined outcome.
+     - Minor
+     - The write gets SLVERR and has no effect, and STATUS.fence_pending shows the waiting fence.
+     - ``fences``, ``axil``, planned

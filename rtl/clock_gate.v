@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_gate.v
+// Integrated clock gate wrapper
+// ============================================================================
+
+module clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.v
+// Behavioural model of the 256x64 single-port macro
+// ============================================================================
+
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // A write replaces the whole word and leaves rd_out as it was. The kit's
+  // own model ORs the new word into the old one.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
