@@ -88,6 +88,11 @@ is enabled. After a core reset firmware must:
 An earlier completion that arrived after step 3 could match a new destage of
 the same slot and epoch and mark the slot clean before its data was written.
 
+The engine answers host lookups again as soon as initialization ends, but the
+DMA engine must write no slot until step 2 is done. The directory is empty
+after the reset, so a new allocation can name a slot that the back end is
+still reading for a command sent before the reset.
+
 5 Physical integration
 ======================
 

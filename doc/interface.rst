@@ -395,10 +395,13 @@ stage and the ordering table holds no entry of the epoch, the epoch retires.
 It is then no longer open, and the next frozen epoch becomes the oldest.
 
 Destaging is disabled by a core reset and enabled by DESTAGE_ENABLE. While it
-is disabled the scanner does not start, and every completion is dropped. This
-keeps completions of commands sent before a core reset from acting on the new
-directory. Firmware enables destaging once the back end has finished or
-cancelled every earlier command.
+is disabled the scanner does not start, and every completion is dropped when
+it issues. This keeps completions of commands sent before a core reset from
+acting on the new directory. Firmware enables destaging once the back end has
+finished or cancelled every earlier command. Host lookups are answered while
+destaging is disabled, but the DMA engine must write no slot until that
+confirmation, because the back end may still be reading a slot for a command
+sent before the reset.
 
 5.7 Completions
 ---------------
