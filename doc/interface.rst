@@ -242,7 +242,7 @@ Offset  Name               Access  Content
 0x034   FENCE_RESPONSES1   RO      RESPONSE_COUNT when epoch 1 was frozen
 0x038   FENCE_RESPONSES2   RO      RESPONSE_COUNT when epoch 2 was frozen
 0x03C   FENCE_RESPONSES3   RO      RESPONSE_COUNT when epoch 3 was frozen
-0x040   COUNT_LOOKUPS      RO      Lookups issued, of every kind
+0x040   COUNT_LOOKUPS      RO      Lookups issued, fences included
 0x044   COUNT_WRITEBACKS   RO      Directory write-backs
 0x048   COUNT_WRITES       RO      Host write lookups
 0x04C   COUNT_READS        RO      Host read lookups
@@ -364,7 +364,7 @@ Every credit is taken when a lookup issues. A host lookup takes one of the 8
 response queue entries, returned when its response leaves on ``rsp``. A
 destage lookup takes one of the 8 command queue entries, returned when its
 command leaves on ``dst``, and one of the ORDER_DEPTH ordering table entries,
-returned when its completion acts. A fence issues only while fewer than four
+returned when its completion issues with a match. A fence issues only while fewer than four
 epochs are open, counting one in flight, and only one fence is in flight
 between issue and merge. A fence request waits in the intake while four
 epochs are open.
@@ -377,8 +377,9 @@ issued before it act in the old epoch and lookups issued after it in the new
 one. At merge the next epoch (modulo 4) becomes current, and RESPONSE_COUNT is
 copied into FENCE_RESPONSESe of the epoch e that was current. RESPONSE_COUNT counts host lookups at merge, so it
 includes responses that are still in the pipeline or the response queue.
-Epoch e counts as frozen, in STATUS.frozen and for SEAL, from the cycle after
-its fence has passed the write stage, when every bitmap write of the lookups
+STATUS.current and STATUS.open change when the fence passes merge. Epoch e
+counts as frozen, in STATUS.frozen and for SEAL, from the cycle after its
+fence has passed the write stage, when every bitmap write of the lookups
 before the fence is done.
 
 5.6 Destaging and retirement
@@ -406,9 +407,11 @@ sent before the reset.
 5.7 Completions
 ---------------
 
-A completion is checked against the ordering table when it issues. It acts
-only when the table holds an entry of its slot and epoch and the directory
-entry at that slot is dirty in that epoch. The entry then becomes clean, or
+A completion is checked against the ordering table in the cycle before it
+issues. A table entry can match once its destage lookup has passed the format
+stage, which is before its command can leave on ``dst``. A completion with no
+match is dropped in the intake and takes no issue slot. A matched completion
+acts only when the directory entry at its slot is dirty in its epoch. The entry then becomes clean, or
 free if another entry of the set that is not free holds the same tag, and the table entry is
 released. Any other completion is dropped, counted in COUNT_DROPPED and
 reported by cause dropped, and changes nothing.
