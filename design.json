@@ -33,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=cow", "+test=same_set", "+test=fences", "+test=seal_order", "+test=completions", "+test=table_full", "+test=set_full", "+test=axil", "+test=passthrough", "+test=response_count"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/reference_model.sv",

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module snapshot_engine #(
-  parameter ORDER_DEPTH = 64
+  parameter ORDER_DEPTH = 80
 ) (
   input          clk,
   input          rst_n,

@@ -7,9 +7,9 @@ include = "signoff/snapshot_engine.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/synth.v"
-odb   = "build/flow/results/final.odb"
-gds   = "build/flow/results/final.gds"
+synth = "build/flow/results/asap7/snapshot_engine/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/snapshot_engine/base/6_final.odb"
+gds   = "build/flow/results/asap7/snapshot_engine/base/6_final.gds"
 
 # Directory and bitmap memories
 [[macro]]
