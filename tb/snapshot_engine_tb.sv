@@ -119,10 +119,10 @@ module snapshot_engine_tb;
   string          test_name;
   real            period_ns;
   real            skew_ns;
-  longint         cycle;
-  longint         watchdog_cycles;
+  longint         cycle           = '0;
+  longint         watchdog_cycles = '0;
   reference_model model;
-  int             order_depth;
+  int             order_depth = '0;
 
   // ==========================================================================
   // Sampled outputs
@@ -151,8 +151,8 @@ module snapshot_engine_tb;
   } outputs_t;
 
   // Outputs as they stood before the latest clk edge, and before the one prior
-  outputs_t seen;
-  outputs_t seen_before;
+  outputs_t seen        = '{default: '0};
+  outputs_t seen_before = '{default: '0};
 
   // ==========================================================================
   // Reset windows
@@ -161,14 +161,14 @@ module snapshot_engine_tb;
   // A reset takes effect 2 to 3 cycles of its clock after assertion and ends
   // 2 to 3 cycles after release. Checks apply only where it is certainly in
   // force or certainly over.
-  longint core_assert_cycle   = -1;
-  longint core_release_cycle  = -1;
-  longint dma_assert_cycle    = -1;
-  longint dma_release_cycle   = -1;
-  longint axil_assert_edge    = -1;
-  longint axil_release_edge   = -1;
-  longint axi_edges;
-  bit     axi_rise;
+  longint core_assert_cycle  = -1;
+  longint core_release_cycle = -1;
+  longint dma_assert_cycle   = -1;
+  longint dma_release_cycle  = -1;
+  longint axil_assert_edge   = -1;
+  longint axil_release_edge  = -1;
+  longint axi_edges          = '0;
+  bit     axi_rise           = '0;
 
   // ==========================================================================
   // Host channels
@@ -185,14 +185,14 @@ module snapshot_engine_tb;
   request_t  read_pending [$];
   request_t  write_outstanding [$];
   request_t  read_outstanding [$];
-  bit [11:0] write_id;
-  bit [11:0] read_id;
-  bit        host_write_auto;
-  bit        host_read_auto;
-  int        host_gap_pct;
-  int        host_tags;
-  int        host_set_low;
-  int        host_set_high;
+  bit [11:0] write_id        = '0;
+  bit [11:0] read_id         = '0;
+  bit        host_write_auto = '0;
+  bit        host_read_auto  = '0;
+  int        host_gap_pct    = '0;
+  int        host_tags       = '0;
+  int        host_set_low    = '0;
+  int        host_set_high   = '0;
 
   // ==========================================================================
   // Response scoreboard
@@ -205,13 +205,13 @@ module snapshot_engine_tb;
 
   seen_response_t   responses [$];
   int unsigned      fence_positions [$];
-  int               fences_unresolved;
-  longint           last_latency;
-  response_t        last_response;
+  int               fences_unresolved = '0;
+  longint           last_latency      = '0;
+  response_t        last_response     = '0;
   response_t        response_log [$];
   longint           request_cycle_log [$];
-  int               rsp_ready_pct;
-  bit               rsp_hold;
+  int               rsp_ready_pct = '0;
+  bit               rsp_hold      = '0;
 
   // ==========================================================================
   // DMA engine
@@ -219,11 +219,11 @@ module snapshot_engine_tb;
 
   // Responses are finished in order, a copy taking longer than the rest.
   longint      dma_finish [$];
-  longint      dma_busy_until;
-  int unsigned dma_finished;
-  bit          dma_held;
-  int          dma_plain_cycles;
-  int          dma_copy_cycles;
+  longint      dma_busy_until   = '0;
+  int unsigned dma_finished     = '0;
+  bit          dma_held         = '0;
+  int          dma_plain_cycles = '0;
+  int          dma_copy_cycles  = '0;
 
   // ==========================================================================
   // Back end
@@ -244,15 +244,14 @@ module snapshot_engine_tb;
 
   completion_t held [$];
   completion_t completion_queue [$];
-  int          backend_mode;
-  bit          backend_draining;
-  int          backend_delay_min;
-  int          backend_delay_max;
-  int          dst_ready_pct;
-  int          in_flight;
-  int          max_in_flight;
-  longint      last_command_cycle;
-  int          completions_acted;
+  int          backend_mode       = '0;
+  bit          backend_draining   = '0;
+  int          backend_delay_min  = '0;
+  int          backend_delay_max  = '0;
+  int          dst_ready_pct      = '0;
+  int          in_flight          = '0;
+  int          max_in_flight      = '0;
+  longint      last_command_cycle = '0;
 
   // ==========================================================================
   // Pass-through
@@ -263,48 +262,48 @@ module snapshot_engine_tb;
     bit [575:0]   data;
   } beat_t;
 
-  int           dma_valid_pct;
+  int           dma_valid_pct = '0;
   beat_t        beats_in [longint];
-  bit           beat_seen;
-  bit [575:0]   last_beat_out;
-  int           passthrough_min;
-  int           passthrough_max;
-  longint       passthrough_beats;
+  bit           beat_seen         = '0;
+  bit [575:0]   last_beat_out     = '0;
+  int           passthrough_min   = '0;
+  int           passthrough_max   = '0;
+  longint       passthrough_beats = '0;
 
   // ==========================================================================
   // Clock enable of axi_clk
   // ==========================================================================
 
-  int axi_skip;
+  int axi_skip = '0;
 
   // ==========================================================================
   // Firmware state
   // ==========================================================================
 
-  int       core_resets;
-  bit [1:0] fw_current;
+  int       core_resets = '0;
+  bit [1:0] fw_current  = '0;
   bit [1:0] fw_frozen [$];
-  bit       fw_auto_seal;
+  bit       fw_auto_seal = '0;
 
   // ==========================================================================
   // Protocol checks
   // ==========================================================================
 
-  bit          rsp_ready_before;
-  bit          dst_ready_before;
-  bit          axil_bvalid_held;
-  bit [1:0]    axil_bresp_held;
-  bit          axil_rvalid_held;
-  bit [31:0]   axil_rdata_held;
-  bit [1:0]    axil_rresp_held;
+  bit          rsp_ready_before = '0;
+  bit          dst_ready_before = '0;
+  bit          axil_bvalid_held = '0;
+  bit [1:0]    axil_bresp_held  = '0;
+  bit          axil_rvalid_held = '0;
+  bit [31:0]   axil_rdata_held  = '0;
+  bit [1:0]    axil_rresp_held  = '0;
 
   // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
 
-  bit     axil_busy;
-  bit     axil_aborted;
-  longint axil_read_cycle;
+  bit     axil_busy       = '0;
+  bit     axil_aborted    = '0;
+  longint axil_read_cycle = '0;
 
   // Transfers are queued to one master process, so that the protocol code
   // exists once and is not copied into every caller.
@@ -315,17 +314,17 @@ module snapshot_engine_tb;
   } axil_request_t;
 
   axil_request_t axil_requests [$];
-  int            axil_posted;
-  int            axil_served;
+  int            axil_posted = '0;
+  int            axil_served = '0;
   bit [31:0]     axil_result_data [int];
   bit [1:0]      axil_result_resp [int];
   longint        axil_result_cycle [int];
 
   // Background firmware
-  bit     fw_loop_on;
-  bit     fw_loop_busy;
-  int     fw_fence_interval;
-  longint fw_last_fence;
+  bit     fw_loop_on        = '0;
+  bit     fw_loop_busy      = '0;
+  int     fw_fence_interval = '0;
+  longint fw_last_fence     = '0;
 
   // ==========================================================================
   // Bench procedures
@@ -657,6 +656,9 @@ module snapshot_engine_tb;
       if (beats_in.exists(cycle - 8)) begin
         beats_in.delete(cycle - 8);
       end
+      if (!outputs_defined()) begin
+        return;
+      end
 
       // Every beat out was presented, and its latency is measured
       if (seen.dma_out_valid) begin
@@ -753,7 +755,15 @@ module snapshot_engine_tb;
     // Cycle loop
     // ------------------------------------------------------------------------
 
+    // Outputs mean nothing until the power-up resets have taken hold
+    function bit outputs_defined();
+      return cycle > 12;
+    endfunction
+
     function void check_outputs();
+      if (!outputs_defined()) begin
+        return;
+      end
       if (!seen.rsp_valid && seen.rsp_data != '0) begin
         fail("rsp_data is not 0 while rsp_valid is 0");
       end
@@ -871,9 +881,7 @@ module snapshot_engine_tb;
       if (completion.real_command) begin
         in_flight--;
       end
-      if (model.completion(completion.slot, completion.epoch, cycle)) begin
-        completions_acted++;
-      end
+      void'(model.completion(completion.slot, completion.epoch, cycle));
     endfunction
 
     function bit chance(int pct);
@@ -1189,11 +1197,25 @@ module snapshot_engine_tb;
       fw_write(REG_DESTAGE_ENABLE, 32'h1, RESP_OKAY);
     endtask
 
+    // An epoch with destages or completions still to come in the model cannot
+    // have retired in the engine, whose retirement lags the model's.
+    function void check_not_retired(bit [31:0] status);
+      foreach (model.frozen[i]) begin
+        if ((model.table_entries[model.frozen[i]] > 0 || model.bitmap_count[model.frozen[i]] > 0) &&
+            !status[8 + model.frozen[i]]) begin
+          fail($sformatf("epoch %0d retired with destages outstanding (STATUS 0x%08h)", model.frozen[i], status));
+        end
+      end
+    endfunction
+
     // Seal the oldest frozen epoch once the DMA engine has finished its responses
     task fw_service();
-      bit       passed;
-      bit [1:0] epoch;
+      bit        passed;
+      bit [1:0]  epoch;
+      bit [31:0] status;
 
+      fw_read(REG_STATUS, status);
+      check_not_retired(status);
       fw_resolve(passed);
       if (fence_positions.size() > 0) begin
         return;
@@ -2853,6 +2875,7 @@ module snapshot_engine_tb;
   // Processes
   // ==========================================================================
 
+  // Clock
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.25;
@@ -2865,11 +2888,8 @@ module snapshot_engine_tb;
     end
   end
 
-  initial begin
-    cycle     = 0;
-    axi_edges = 0;
-  end
-
+  // Outputs are sampled at the edge and inputs driven a skew after it, so
+  // that no input changes at an edge of clk or of the gated axi_clk.
   always @(posedge clk) begin
     steps.sample_outputs();
     cycle++;
@@ -2934,6 +2954,7 @@ module snapshot_engine_tb;
     end
   end
 
+  // Test selection
   initial begin
     rst_n        = 1'b0;
     axil_rst_n   = 1'b0;
