@@ -68,7 +68,7 @@ axil_rresp             out    2      axi_clk   Read response, OKAY (0) or SLVERR
 axil_irq               out    1      axi_clk   Interrupt, active high level
 scan_en                in     1      clk       Scan shift enable, 0 in function
 scan_in                in     16     clk       Scan chain inputs
-scan_out               out    16     clk       Scan chain outputs, 0 before scan insertion
+scan_out               out    16     clk       Scan chain outputs, defined in shift only
 =====================  =====  =====  ========  =====================================
 
 1.2 Data while valid is low

@@ -334,6 +334,8 @@ module axil_registers #(
       clear_request    <= 1'b0;
       interrupt_enable <= 4'd0;
       interrupt        <= 1'b0;
+      write_error      <= 1'b0;
+      read_error       <= 1'b0;
     end else begin
       write_ready <= slave_idle & ~axil_arvalid & axil_awvalid & axil_wvalid;
 
@@ -356,18 +358,19 @@ module axil_registers #(
         interrupt_enable <= axil_wdata[3:0];
 
       interrupt <= |(interrupt_status & interrupt_enable);
+
+      if (take_read)
+        read_error <= read_unmapped;
+
+      if (take_write)
+        write_error <= write_refused;
     end
   end
 
   // Response data and request arguments
   always @(posedge axi_clk) begin
-    if (take_read) begin
-      read_data  <= read_value;
-      read_error <= read_unmapped;
-    end
-
-    if (take_write)
-      write_error <= write_refused;
+    if (take_read)
+      read_data <= read_value;
 
     if (write_accepted & (axil_awaddr == ADDRESS_SEAL))
       seal_epoch <= axil_wdata[1:0];
