@@ -37,27 +37,27 @@ planned has no run yet.
      - A clean slot is written and answered, a fence follows, and the scanner destages the slot before the DMA engine has written it. The completion makes the slot clean and the new data is never destaged.
      - Serious
      - Firmware seals a frozen epoch once the DMA engine has finished the responses counted at its fence. The scanner starts only on a sealed epoch.
-     - ``seal_order``, message model, planned
+     - ``seal_order``, message model
    * - R2
      - A duplicate completion, or one for a command sent before a core reset, makes a reallocated or swept slot clean, and its data is lost on the next miss.
      - Serious
      - A completion acts only when the ordering table holds its slot and epoch and the entry is dirty in that epoch. Any other completion is dropped and counted.
-     - ``completions``, message model, planned
+     - ``completions``, message model
    * - R3
      - A core reset in mid-traffic drops the DMA beats in both pass-through stages, and the bus has no ready to hold them back.
      - Serious
      - The pass-through has a separate reset ``dma_rst_n``, driven with the DMA engine and the memory controller.
-     - ``passthrough``, ``resets``, planned
+     - ``passthrough``, ``resets``
    * - R4
      - Counters and interrupt causes on the gated ``axi_clk`` miss one-cycle core events in half of the phases, and a fence strobe from ``axi_clk`` is seen on two core edges.
      - Serious
      - Counters, sticky status and causes are kept on ``clk``. An action write reaches ``clk`` as one core-cycle pulse in either phase.
-     - ``axil``, planned
+     - ``axil``
    * - R5
      - Limits were checked at issue but updated at merge. Two fences issued two cycles apart with three epochs open make a fifth epoch, and two destages issued back to back overflow a table with one entry left.
      - Serious
      - All credits are taken at issue, with one fence at most in flight.
-     - ``fences``, ``table_full``, pipeline model, planned
+     - ``fences``, ``table_full``, pipeline model
    * - R6
      - In ``shift`` the clock gates have their test enable at 1, OpenSTA passes no edge through them, and the flow repairs no shift hold paths that sign-off then fails.
      - Serious
@@ -92,17 +92,17 @@ planned has no run yet.
      - Scan ports had budgets in ``shift`` only, so in ``func`` their paths were unconstrained endpoints.
      - Minor
      - Scan ports are constrained in both modes.
-     - Unconstrained-endpoint check of the flow in CI, planned
+     - ``make ci-flow`` and ``make ci-early`` in CI
    * - M4
      - The write-back of a lookup three cycles earlier has left all registers when the later lookup merges.
      - Minor
      - That row is forwarded at the read stage from the write register.
-     - ``same_set``, pipeline model, planned
+     - ``same_set``, pipeline model
    * - M5
      - A 560 ps input budget left 650 ps inside, which uncertainty, setup and OCV used up, and a completion skid buffer in the north strip would have left 510 ps to cross 150 um.
      - Minor
      - Each channel is registered next to its pins.
-     - Placed timing of the port paths, planned
+     - Placed timing of the port paths, ``runs/run03_banded_columns.rst``
    * - M6
      - Abutted stacked macros put their M4 supply rails 0.048 um apart, under the spacing of 0.072 um.
      - Minor
@@ -122,24 +122,29 @@ planned has no run yet.
      - Epochs sealed out of order would be destaged out of order, and older data of a block could reach the back end after newer data.
      - Serious
      - The scanner works only on the oldest frozen epoch and waits for its seal.
-     - ``seal_order``, message model, planned
+     - ``seal_order``, message model
    * - S2
      - After a core reset a late completion could match a new destage of the same slot and epoch and mark the slot clean too early.
      - Serious
      - A core reset disables destaging until DESTAGE_ENABLE, and completions are dropped meanwhile.
-     - ``completions``, ``resets``, message model, planned
+     - ``completions``, ``resets``, message model
    * - S3
      - A response count taken at the rsp handshake misses responses still queued, so firmware could seal before those writes are done.
      - Serious
      - The count is taken at merge.
-     - ``response_count``, planned
+     - ``response_count``, message model
    * - S4
      - The DMA ordering rule did not keep a copy from an earlier write to its source, nor a read from reuse of its slot.
      - Serious
      - The DMA engine performs all accesses to one slot in response order, and a copy counts for both slots.
-     - ``cow``, message model, planned
+     - ``cow``, message model
    * - S5
      - A second FENCE write while a fence waits had no defined outcome.
      - Minor
      - The write gets SLVERR and has no effect, and STATUS.fence_pending shows the waiting fence.
-     - ``fences``, ``axil``, planned
+     - ``fences``, ``axil``, message model
+   * - S6
+     - Found by the message model. After a core reset the empty directory can allocate a slot that the back end is still reading for a command sent before the reset, so the back end writes the new block's data to the old block.
+     - Serious
+     - The DMA engine writes no slot after a core reset until firmware has seen the back end finish or cancel every earlier command, the same step that precedes DESTAGE_ENABLE.
+     - Message model (``model_reset_slot_reuse``), ``completions``

@@ -1,0 +1,382 @@
+# ============================================================================
+# Makefile
+# Snapshot engine platform, flow and checks
+# ============================================================================
+
+SHELL := /bin/bash
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+PROJECT_ROOT   := $(CURDIR)
+BUILD_DIR      := $(PROJECT_ROOT)/build
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   := $(BUILD_DIR)/platform/asap7
+FLOW_DIR       := $(BUILD_DIR)/flow
+STAMP_DIR      := $(FLOW_DIR)/stamps
+RESULTS_DIR    := $(FLOW_DIR)/results/asap7/snapshot_engine/base
+REPORTS_DIR    := $(FLOW_DIR)/reports/asap7/snapshot_engine/base
+LOG_DIR        := $(FLOW_DIR)/logs/asap7/snapshot_engine/base
+
+# Threads for one flow run; give 4 when two runs go side by side.
+NUM_CORES      ?= 8
+ORDER_DEPTH    ?=
+
+RTL_FILES      ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+TOP_PARAMS     := $(if $(ORDER_DEPTH),ORDER_DEPTH $(ORDER_DEPTH))
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. SDF and ICG
+# cells are allowed, DFFHQx4 is barred because it has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+       PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(BUILD_DIR) \
+       RTL_FILES="$(RTL_FILES)" TOP_PARAMS="$(TOP_PARAMS)" \
+       DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES)
+
+OPENROAD = openroad -exit -no_splash -no_init -threads $(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# build/ outlives checkouts, so a stage reruns when the content of its
+# inputs changes, never for a date. The stage before is finished first,
+# because its stamp is one of the inputs. STAGE.hash is rewritten only when the
+# files (2), the words (3) or the sections of flow/config.mk whose titles
+# begin with the words in (4) differ from the last run, and STAGE.done
+# follows it.
+define hash_inputs
+	@mkdir -p $(STAMP_DIR)
+	@( set -e; sha256sum $(2) | sed 's|$(PROJECT_ROOT)/||'; \
+	   echo "settings: $(3)"; \
+	   for section in $(4); do \
+	       awk -v title="# $$section" '/^# =+$$/ { next } /^# [A-Z]/ { keep = (index($$0, title) == 1) } keep' flow/config.mk; \
+	   done ) > $(STAMP_DIR)/$(1).hash.new
+	@if cmp -s $(STAMP_DIR)/$(1).hash.new $(STAMP_DIR)/$(1).hash; then \
+	     rm $(STAMP_DIR)/$(1).hash.new; \
+	 else \
+	     mv $(STAMP_DIR)/$(1).hash.new $(STAMP_DIR)/$(1).hash; echo "$(1): inputs changed"; \
+	 fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+.PHONY: platform
+platform: $(STAMP_DIR)/platform.done
+
+$(STAMP_DIR)/platform.hash: FORCE
+	$(call hash_inputs,platform,scripts/memory_setup.tcl $(FLOW_HOME)/platforms/asap7/config.mk,$(FLOW_HOME))
+
+$(STAMP_DIR)/platform.done: $(STAMP_DIR)/platform.hash
+	tclsh scripts/memory_setup.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
+	tclsh scripts/check_withdrawn.tcl -platform $(PLATFORM_DIR)
+	cp $< $@
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+.PHONY: synth
+synth: $(STAMP_DIR)/synth.done
+
+$(STAMP_DIR)/synth.hash: FORCE $(STAMP_DIR)/platform.done
+	$(call hash_inputs,synth,$(RTL_FILES) $(STAMP_DIR)/platform.done,$(TOP_PARAMS) $(DONT_USE_CELLS),Design Synthesis)
+
+$(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.hash $(STAMP_DIR)/platform.done
+	rm -f $(RESULTS_DIR)/1_* $(RESULTS_DIR)/clock_period.txt
+	export TMPDIR=/tmp; $(ORFS) do-yosys-canonicalize do-yosys
+	tclsh scripts/check_withdrawn.tcl $(RESULTS_DIR)/1_2_yosys.v
+	tclsh flow/snapshot_engine/cell_count.tcl $(RESULTS_DIR)/1_2_yosys.v $(REPORTS_DIR)/synth_cells.rpt
+	cp $< $@
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+FLOORPLAN_INPUTS = constraints/snapshot_engine.sdc \
+                   flow/snapshot_engine/core_size.tcl flow/snapshot_engine/pins.tcl \
+                   flow/snapshot_engine/scan_swap.tcl flow/snapshot_engine/macros.tcl \
+                   flow/snapshot_engine/pdn.tcl
+
+.PHONY: floorplan
+floorplan: $(STAMP_DIR)/floorplan.done
+
+$(STAMP_DIR)/floorplan.hash: FORCE $(STAMP_DIR)/synth.done
+	$(call hash_inputs,floorplan,$(FLOORPLAN_INPUTS) $(STAMP_DIR)/synth.done,,Design Floorplan)
+
+# The constraints are read afresh here, so a change to them reruns the
+# flow from the netlist without a new synthesis.
+$(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.hash $(STAMP_DIR)/synth.done
+	rm -f $(RESULTS_DIR)/1_synth.* $(RESULTS_DIR)/2_* $(RESULTS_DIR)/3_*
+	cp constraints/snapshot_engine.sdc $(RESULTS_DIR)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $< $@
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+.PHONY: place global-place
+place: $(STAMP_DIR)/place.done $(REPORTS_DIR)/timing_3_3_place_gp.rpt $(REPORTS_DIR)/timing_3_5_place_dp.rpt
+global-place: $(STAMP_DIR)/global_place.done $(REPORTS_DIR)/timing_3_3_place_gp.rpt
+
+$(STAMP_DIR)/global_place.hash: FORCE $(STAMP_DIR)/floorplan.done
+	$(call hash_inputs,global_place,flow/snapshot_engine/scan_stitch.tcl flow/snapshot_engine/supply_connect.tcl $(STAMP_DIR)/floorplan.done,,Design Placement)
+
+$(STAMP_DIR)/global_place.done: $(STAMP_DIR)/global_place.hash $(STAMP_DIR)/floorplan.done
+	rm -f $(RESULTS_DIR)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+$(STAMP_DIR)/place.done: $(STAMP_DIR)/global_place.done
+	rm -f $(RESULTS_DIR)/3_4_* $(RESULTS_DIR)/3_5_* $(RESULTS_DIR)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Timing reports
+# ----------------------------------------------------------------------------
+
+# Slack, SLVT share and the worst paths of a stage, in the flow's view and
+# with scan_en held at 0 as in sign-off's func mode.
+$(REPORTS_DIR)/timing_%.rpt: flow/snapshot_engine/timing_report.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/timing_report.tcl \
+	    RUN_LOG_NAME_STEM=timing_$* TIMING_STAGE=$*
+	test -s $@
+
+$(REPORTS_DIR)/timing_3_3_place_gp.rpt: $(STAMP_DIR)/global_place.done
+$(REPORTS_DIR)/timing_3_5_place_dp.rpt: $(STAMP_DIR)/place.done
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# doc/figures/placement.png is generated here and committed.
+.PHONY: placement-image
+placement-image: $(STAMP_DIR)/place.done
+	IMAGE_ODB=$(RESULTS_DIR)/3_place.odb IMAGE_BOXES=$(REPORTS_DIR)/placement.boxes \
+	    $(OPENROAD) flow/snapshot_engine/layout_image.tcl
+	$${PYTHON_EXE:-python3} flow/snapshot_engine/layout_image.py $(REPORTS_DIR)/placement.boxes doc/figures/placement.png 800
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: check-withdrawn test-check-withdrawn check-floorplan test-check-floorplan ci-flow test-ci-flow
+
+check-withdrawn: $(STAMP_DIR)/synth.done
+	tclsh scripts/check_withdrawn.tcl -platform $(PLATFORM_DIR) $(RESULTS_DIR)/1_2_yosys.v
+	$(if $(wildcard $(RESULTS_DIR)/3_place.odb),WITHDRAWN_CHECK_ARGS="$(RESULTS_DIR)/3_place.odb" $(OPENROAD) scripts/check_withdrawn.tcl)
+
+# The hand-written netlist names the withdrawn macro, so the check must fail.
+test-check-withdrawn:
+	@if tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_macro.v; then \
+	     echo "test-check-withdrawn: the check passed a netlist with the withdrawn macro"; exit 1; \
+	 else \
+	     echo "test-check-withdrawn: failed on the bad netlist, as it must"; \
+	 fi
+
+check-floorplan: $(STAMP_DIR)/place.done
+	CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_REPORT=$(REPORTS_DIR)/check_floorplan.rpt \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# A copy of the placed database with one directory macro turned by 90
+# degrees must fail the check.
+test-check-floorplan: $(STAMP_DIR)/place.done
+	mkdir -p $(FLOW_DIR)/tests
+	SOURCE_ODB=$(RESULTS_DIR)/3_place.odb TARGET_ODB=$(FLOW_DIR)/tests/rotated.odb \
+	    $(OPENROAD) tests/cases/rotate_macro.tcl
+	@if CHECK_ODB=$(FLOW_DIR)/tests/rotated.odb CHECK_REPORT=$(FLOW_DIR)/tests/check_floorplan.rpt \
+	     CHECK_FLOORPLAN_ODB=$(RESULTS_DIR)/2_1_floorplan.odb \
+	     $(OPENROAD) scripts/check_floorplan.tcl; then \
+	     echo "test-check-floorplan: the check passed a rotated macro"; exit 1; \
+	 else \
+	     grep -q "FAIL orientation" $(FLOW_DIR)/tests/check_floorplan.rpt; \
+	     echo "test-check-floorplan: failed on the rotated macro, as it must"; \
+	 fi
+
+# Through global placement, then fail on an unconstrained endpoint, an
+# unmatched constraint, an illegal macro or an unconnected supply.
+ci-flow: $(STAMP_DIR)/global_place.done
+	rm -f $(REPORTS_DIR)/flow_checks.rpt
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/flow_checks.tcl \
+	    RUN_LOG_NAME_STEM=flow_checks CHECK_STAGE=3_3_place_gp
+	@test -s $(REPORTS_DIR)/flow_checks.rpt || { echo "ci-flow: no flow check report"; exit 1; }
+	@cat $(REPORTS_DIR)/flow_checks.rpt
+	@tail -1 $(REPORTS_DIR)/flow_checks.rpt | grep -q "^RESULT PASS$$"
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+
+include model/model.mk
+
+# ============================================================================
+# Own sign-off scripts
+# ============================================================================
+
+SCRIPT_DIR       := $(BUILD_DIR)/scripts
+SCRIPT_OPENROAD   = openroad -exit -no_splash -no_init -threads 2
+KIT_VERILOG      := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS       = $(SCRIPT_DIR)/cells/asap7_wrappers.v $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v) $(KIT_VERILOG)/empty.v
+MACRO_MODELS     := sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+
+# The final database once it exists, else the placed one.
+NETLIST_ODB      ?= $(lastword $(wildcard $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/6_final.odb))
+CLOCK_ODB        ?= $(RESULTS_DIR)/4_cts.odb
+CLOCK_SDC        ?= constraints/func.sdc
+CLOCK_SPEF       ?=
+CLOCK_TEST_ODB   ?= $(RESULTS_DIR)/3_place.odb
+
+.PHONY: scan-shift test-scan-shift reset-x test-reset-x clock-report test-clock-report
+
+$(SCRIPT_DIR)/cells/asap7_wrappers.v: scripts/sim_cells.tcl $(KIT_VERILOG)/empty.v
+	tclsh scripts/sim_cells.tcl wrappers $(KIT_VERILOG) $@
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# $(1) database, $(2) output folder
+define scan_shift_run
+	@test -f "$(1)" || { echo "scan-shift: no database '$(1)'"; exit 1; }
+	mkdir -p $(2)
+	NETLIST_ODB=$(1) NETLIST_VERILOG=$(2)/snapshot_engine.v $(SCRIPT_OPENROAD) scripts/write_netlist.tcl
+	SCAN_ODB=$(1) SCAN_REPORT=$(REPORTS_DIR)/scan_chains.rpt SCAN_TABLE=$(2)/chains.hex \
+	    SCAN_SUMMARY=$(2)/chains.rpt $(SCRIPT_OPENROAD) scripts/scan_chains.tcl
+	iverilog -g2005 -s scan_shift_tb -o $(2)/scan_shift.vvp tests/scan_shift_tb.v \
+	    $(2)/snapshot_engine.v $(MACRO_MODELS) $(CELL_MODELS) 2> $(2)/iverilog.log \
+	    || { cat $(2)/iverilog.log; exit 1; }
+	cd $(2) && timeout 600 vvp -n scan_shift.vvp > scan_shift.log
+	@cat $(2)/chains.rpt
+	@grep -E "^(chain|RESULT)" $(2)/scan_shift.log
+endef
+
+scan-shift: $(SCRIPT_DIR)/cells/asap7_wrappers.v
+	$(call scan_shift_run,$(NETLIST_ODB),$(SCRIPT_DIR)/scan)
+	@grep -q "^RESULT PASS" $(SCRIPT_DIR)/scan/scan_shift.log
+
+# The scan inputs of chains 4 and 9 are swapped in a copy of the database,
+# and the flush must fail on those two chains and no other.
+test-scan-shift: $(SCRIPT_DIR)/cells/asap7_wrappers.v
+	mkdir -p $(SCRIPT_DIR)/scan_test
+	SOURCE_ODB=$(NETLIST_ODB) TARGET_ODB=$(SCRIPT_DIR)/scan_test/swapped.odb \
+	    SCAN_REPORT=$(REPORTS_DIR)/scan_chains.rpt $(SCRIPT_OPENROAD) tests/cases/scan_chain_swap.tcl
+	$(call scan_shift_run,$(SCRIPT_DIR)/scan_test/swapped.odb,$(SCRIPT_DIR)/scan_test)
+	@if grep -q "^RESULT PASS" $(SCRIPT_DIR)/scan_test/scan_shift.log; then \
+	     echo "test-scan-shift: the flush passed swapped chains"; exit 1; \
+	 fi
+	@grep -Eq "^chain +4 .*FAIL" $(SCRIPT_DIR)/scan_test/scan_shift.log \
+	     && grep -Eq "^chain +9 .*FAIL" $(SCRIPT_DIR)/scan_test/scan_shift.log \
+	     && grep -q "^RESULT FAIL 2 of 16 chains" $(SCRIPT_DIR)/scan_test/scan_shift.log \
+	     || { echo "test-scan-shift: not exactly chains 4 and 9 failed"; exit 1; }
+	@echo "test-scan-shift: failed on the swapped chains, as it must"
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+# $(1) run name, $(2) design files
+define reset_x_run
+	iverilog -g2005 -s reset_x_tb -o $(SCRIPT_DIR)/reset_x/$(1).vvp tests/reset_x_tb.v \
+	    $(2) $(MACRO_MODELS) 2> $(SCRIPT_DIR)/reset_x/$(1).iverilog.log \
+	    || { cat $(SCRIPT_DIR)/reset_x/$(1).iverilog.log; exit 1; }
+	cd $(SCRIPT_DIR)/reset_x && timeout 120 vvp -n $(1).vvp > $(1).log
+	@grep -E "FAIL|^RESULT" $(SCRIPT_DIR)/reset_x/$(1).log | sed "s/^/$(1): /"
+endef
+
+# The RTL runs with a behavioural clock gate, the netlist with the kit's.
+reset-x: $(SCRIPT_DIR)/cells/asap7_wrappers.v
+	@test -f "$(NETLIST_ODB)" || { echo "reset-x: no database '$(NETLIST_ODB)'"; exit 1; }
+	mkdir -p $(SCRIPT_DIR)/reset_x
+	tclsh scripts/sim_cells.tcl icg ICGx1_ASAP7_75t_L $(SCRIPT_DIR)/reset_x/icg.v
+	$(call reset_x_run,rtl,$(RTL_FILES) $(SCRIPT_DIR)/reset_x/icg.v)
+	NETLIST_ODB=$(NETLIST_ODB) NETLIST_VERILOG=$(SCRIPT_DIR)/reset_x/snapshot_engine.v \
+	    $(SCRIPT_OPENROAD) scripts/write_netlist.tcl
+	$(call reset_x_run,netlist,$(SCRIPT_DIR)/reset_x/snapshot_engine.v $(CELL_MODELS))
+	@grep -q "^RESULT PASS" $(SCRIPT_DIR)/reset_x/rtl.log
+	@grep -q "^RESULT PASS" $(SCRIPT_DIR)/reset_x/netlist.log
+
+# A copy of the RTL whose response queue keeps out_valid through reset must
+# fail on rsp_valid.
+test-reset-x:
+	mkdir -p $(SCRIPT_DIR)/reset_x
+	tclsh scripts/sim_cells.tcl icg ICGx1_ASAP7_75t_L $(SCRIPT_DIR)/reset_x/icg.v
+	tclsh tests/cases/reset_removed.tcl rtl/response_queue.v $(SCRIPT_DIR)/reset_x/broken/response_queue.v
+	$(call reset_x_run,broken,$(filter-out %/response_queue.v,$(RTL_FILES)) \
+	    $(SCRIPT_DIR)/reset_x/broken/response_queue.v $(SCRIPT_DIR)/reset_x/icg.v)
+	@if grep -q "^RESULT PASS" $(SCRIPT_DIR)/reset_x/broken.log; then \
+	     echo "test-reset-x: the check passed a queue without its reset"; exit 1; \
+	 fi
+	@grep -Eq "^rsp_valid +FAIL" $(SCRIPT_DIR)/reset_x/broken.log \
+	     || { echo "test-reset-x: rsp_valid was not failed"; exit 1; }
+	@echo "test-reset-x: failed on rsp_valid, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock skew and insertion delay
+# ----------------------------------------------------------------------------
+
+clock-report:
+	@test -f "$(CLOCK_ODB)" || { echo "clock-report: no database '$(CLOCK_ODB)'"; exit 1; }
+	mkdir -p $(SCRIPT_DIR)/clock
+	for corner in slow fast; do \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(SCRIPT_DIR)/clock/clock_$$corner.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(SCRIPT_OPENROAD) scripts/clock_report.tcl > $(SCRIPT_DIR)/clock/clock_$$corner.log 2>&1 \
+	        || { tail -5 $(SCRIPT_DIR)/clock/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(SCRIPT_DIR)/clock/clock_slow.rpt $(SCRIPT_DIR)/clock/clock_fast.rpt
+	@grep -q "^RESULT PASS" $(SCRIPT_DIR)/clock/clock_slow.rpt
+	@grep -q "^RESULT PASS" $(SCRIPT_DIR)/clock/clock_fast.rpt
+
+# The placed database has no clock tree, so the report must refuse it.
+test-clock-report:
+	@if $(MAKE) --no-print-directory clock-report CLOCK_ODB=$(CLOCK_TEST_ODB) \
+	     SCRIPT_DIR=$(SCRIPT_DIR)/clock_test; then \
+	     echo "test-clock-report: the report passed a database without a tree"; exit 1; \
+	 fi
+	@grep -q "no built clock tree" $(SCRIPT_DIR)/clock_test/clock/clock_slow.log \
+	     || { echo "test-clock-report: no tree was not the cause"; exit 1; }
+	@echo "test-clock-report: failed on the placed database, as it must"
+
+# The same checks on the committed SDC plus a constraint on a missing port
+# must fail.
+test-ci-flow: $(STAMP_DIR)/global_place.done
+	mkdir -p $(FLOW_DIR)/tests
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/flow_checks.tcl \
+	    RUN_LOG_NAME_STEM=flow_checks_test CHECK_STAGE=3_3_place_gp \
+	    BLOCK_SDC=$(PROJECT_ROOT)/tests/cases/unmatched_constraint.sdc \
+	    CHECK_REPORT=$(FLOW_DIR)/tests/flow_checks.rpt
+	@grep -q "^FAIL constraints that match nothing" $(FLOW_DIR)/tests/flow_checks.rpt || \
+	    { echo "test-ci-flow: the unmatched constraint went unnoticed"; exit 1; }
+	@echo "test-ci-flow: failed on the unmatched constraint, as it must"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_DIR     := $(BUILD_DIR)/ci
+SIGNOFF    := signoff run signoff/snapshot_engine.toml
+CI_STEPS   := ci-signoff test-check-withdrawn ci-flow test-ci-flow check-withdrawn \
+              ci-early check-floorplan test-check-floorplan
+
+.PHONY: ci ci-signoff ci-early
+
+ci:
+	tclsh scripts/ci_steps.tcl $(CI_STEPS)
+
+# Function checks on the RTL: lock, design, bench, coverage and mutants.
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
+
+# Constraints and taps on the placed database, in every mode and corner.
+ci-early: $(STAMP_DIR)/global_place.done
+	$(SIGNOFF) --early $(RESULTS_DIR)/3_3_place_gp.odb --out $(CI_DIR)/early

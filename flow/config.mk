@@ -1,0 +1,80 @@
+# ============================================================================
+# config.mk
+# Flow settings of the snapshot engine block
+# ============================================================================
+
+# PROJECT_ROOT, BUILD_DIR and RTL_FILES come from the project's Makefile.
+
+# ============================================================================
+# Design and platform
+# ============================================================================
+
+export DESIGN_NAME      = snapshot_engine
+export DESIGN_NICKNAME  = snapshot_engine
+export PLATFORM         = asap7
+export PLATFORM_DIR     = $(BUILD_DIR)/platform/asap7
+export BLOCK_DIR        = $(PROJECT_ROOT)/flow/snapshot_engine
+
+export VERILOG_FILES    = $(RTL_FILES)
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/snapshot_engine.sdc
+export BLOCK_SDC        = $(SDC_FILE)
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# LVT gives the flops and clock buffers, SLVT is for repair only.
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Stock adder cells off, ABC with its delay script at the core period.
+export ADDER_MAP_FILE          :=
+export ABC_CLOCK_PERIOD_IN_PS   = 1250
+export SYNTH_ARGS               = -noabc
+export ABC_AREA                 = 0
+export SYNTH_HIERARCHICAL       = 0
+export SYNTH_HDL_FRONTEND       = slang
+export VERILOG_TOP_PARAMS       = $(TOP_PARAMS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The core is sized from the synthesized area in core_size.tcl.
+export CORE_UTILIZATION_TARGET  = 52
+export CORE_ASPECT_TARGET       = 1.25
+export CORE_DIE_SPACING         = 2.16
+
+export PRE_FLOORPLAN_TCL        = $(BLOCK_DIR)/core_size.tcl
+export FOOTPRINT_TCL            = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL       = $(BLOCK_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL      = $(BLOCK_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X        = 1.0
+export MACRO_ROWS_HALO_Y        = 1.0
+export PDN_TCL                  = $(BLOCK_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL    = $(BLOCK_DIR)/supply_connect.tcl
+export POST_RESIZE_TCL          = $(BLOCK_DIR)/supply_connect.tcl
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1
+
+# improve_placement ignores placement regions and moved pass-through flops
+# out of their columns, so detailed placement stops at legalization.
+export ENABLE_DPO               = 0
+export PLACE_DENSITY            = 0.60
+export TNS_END_PERCENT          = 100
+export SKIP_REPORT_METRICS      = 1
