@@ -492,7 +492,11 @@ gives their sizes, properties, findings and omissions.
 The self-checking testbench is written from the interface specification and
 this plan and checks each response and command against a reference model.
 Its runs are listed below by the name given as ``+test=NAME``. Each run ends
-with ``BENCH PASS``, and all runs together take under 40 s.
+with ``BENCH PASS``, and all runs together take under 40 s. ``axil_irq`` is
+compared with the model at every ``axi_clk`` edge. It may differ only while
+the model has not yet seen an event that the engine has (set full, fenced), or
+for up to 60 cycles after a drop and 400 after a retirement that the model
+has counted.
 
 ==============  ===============================================================================
 Run             Cases
@@ -503,11 +507,14 @@ cow             Copy-on-write against a destage of one slot, completion against 
 same_set        Back-to-back lookups of one set at distances 1 to 4 with write-backs
 fences          Four epochs open, back-to-back fences, a second FENCE write, fence among writes
 seal_order      Slow DMA engine, seals out of order, a seal before its fence has passed
-completions     Duplicate and stale completions, late completions after a core reset
-table_full      Ordering table one entry from full and full, full response queue
+completions     Duplicate and stale completions, late completions after a core reset, an
+                epoch held by its last completion in every table entry and epoch identifier
+table_full      Ordering table one entry from full and full, full response queue, each
+                entry freed alone and taken again
 set_full        Writes to a full set
 axil            Actions in both phases of ``axi_clk_en``, read and write of one register,
-                counters at full rate, refusals, interrupt
+                counters at full rate, refusals, interrupt, INT_STATUS kept across writes
+                to the other registers
 passthrough     Beats through a core reset and through a pass-through reset
 response_count  The count at a fence with responses queued behind rsp
 ==============  ===============================================================================

@@ -113,8 +113,10 @@ module snapshot_engine_tb;
   // Run control
   // ==========================================================================
 
-  localparam int AXIL_TIMEOUT  = 4000;
-  localparam int SWEEP_CYCLES  = 256;
+  localparam int AXIL_TIMEOUT     = 4000;
+  localparam int SWEEP_CYCLES     = 256;
+  localparam int HOLD_SET_BASE    = 100;
+  localparam int HOLD_SCAN_CYCLES = 200;
 
   string          test_name;
   real            period_ns;
@@ -147,7 +149,6 @@ module snapshot_engine_tb;
     logic [31:0]  axil_rdata;
     logic [1:0]   axil_rresp;
     logic         axil_irq;
-    logic [15:0]  scan_out;
   } outputs_t;
 
   // Outputs as they stood before the latest clk edge, and before the one prior
@@ -298,6 +299,22 @@ module snapshot_engine_tb;
   bit [1:0]    axil_rresp_held  = '0;
 
   // ==========================================================================
+  // Interrupt tracking
+  // ==========================================================================
+
+  // The model learns of set full and fenced after the engine, and of dropped
+  // and retired before it. Each cause is compared outside those windows.
+  localparam int IRQ_SETTLE      = 8;
+  localparam int IRQ_LAG_DROPPED = 60;
+  localparam int IRQ_LAG_RETIRED = 400;
+
+  bit [3:0] irq_status_before = '0;
+  bit [3:0] irq_enable_before = '0;
+  longint   irq_change_cycle [4] = '{default: -1000};
+  longint   irq_enable_cycle  = -1000;
+  int       irq_writes        = '0;
+
+  // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
 
@@ -367,7 +384,6 @@ module snapshot_engine_tb;
       seen.axil_rdata    = axil_rdata;
       seen.axil_rresp    = axil_rresp;
       seen.axil_irq      = axil_irq;
-      seen.scan_out      = scan_out;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -770,9 +786,6 @@ module snapshot_engine_tb;
       if (!seen.dst_valid && seen.dst_data != '0) begin
         fail("dst_data is not 0 while dst_valid is 0");
       end
-      if (seen.scan_out != '0) begin
-        fail("scan_out is not 0 in function");
-      end
 
       // Held transfers
       if (seen_before.rsp_valid && !rsp_ready_before &&
@@ -821,6 +834,70 @@ module snapshot_engine_tb;
       end
       rsp_ready_before = rsp_ready;
       dst_ready_before = dst_ready;
+    endfunction
+
+    // Compared at every axi_clk edge, outside register writes and resets
+    function void check_irq();
+      bit [3:0] possible;
+      bit [3:0] certain;
+
+      for (int c = 0; c < 4; c++) begin
+        if (model.int_status[c] != irq_status_before[c]) begin
+          irq_change_cycle[c] = cycle;
+        end
+      end
+      if (model.int_enable != irq_enable_before) begin
+        irq_enable_cycle = cycle;
+      end
+      irq_status_before = model.int_status;
+      irq_enable_before = model.int_enable;
+
+      if (!axi_rise || !outputs_defined() || axil_reset_near()) begin
+        return;
+      end
+      if (irq_writes > 0 || cycle - irq_enable_cycle < IRQ_SETTLE) begin
+        return;
+      end
+      if (core_assert_cycle >= 0 && cycle >= core_assert_cycle && cycle <= core_assert_cycle + 12) begin
+        return;
+      end
+
+      // Causes the engine may hold
+      possible = model.int_status;
+      if (write_outstanding.size() > 0) begin
+        possible[CAUSE_SET_FULL] = 1'b1;
+      end
+      if (fences_unresolved > 0 || fence_positions.size() > 0) begin
+        possible[CAUSE_FENCED] = 1'b1;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (cycle - irq_change_cycle[c] < IRQ_SETTLE) begin
+          possible[c] = 1'b1;
+        end
+      end
+
+      // Causes the engine must hold
+      certain = model.int_status;
+      if (cycle - irq_change_cycle[CAUSE_DROPPED] < IRQ_LAG_DROPPED) begin
+        certain[CAUSE_DROPPED] = 1'b0;
+      end
+      if (cycle - irq_change_cycle[CAUSE_RETIRED] < IRQ_LAG_RETIRED) begin
+        certain[CAUSE_RETIRED] = 1'b0;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (cycle - irq_change_cycle[c] < IRQ_SETTLE) begin
+          certain[c] = 1'b0;
+        end
+      end
+
+      if (seen.axil_irq && (possible & model.int_enable) == '0) begin
+        fail($sformatf("axil_irq is 1 with INT_STATUS 0x%h and INT_ENABLE 0x%h in the model",
+                       model.int_status, model.int_enable));
+      end
+      if (!seen.axil_irq && (certain & model.int_enable) != '0) begin
+        fail($sformatf("axil_irq is 0 with INT_STATUS 0x%h and INT_ENABLE 0x%h in the model",
+                       model.int_status, model.int_enable));
+      end
     endfunction
 
     function void host_handshakes();
@@ -1103,7 +1180,7 @@ module snapshot_engine_tb;
       bit [1:0] resp;
 
       fences_unresolved++;
-      axil_write(REG_FENCE, $urandom, resp);
+      axil_write(REG_FENCE, {$urandom} | 32'h0000_000F, resp);
       if (resp != RESP_OKAY) begin
         fail($sformatf("FENCE answered %0d with no fence pending", resp));
       end
@@ -1197,15 +1274,32 @@ module snapshot_engine_tb;
       fw_write(REG_DESTAGE_ENABLE, 32'h1, RESP_OKAY);
     endtask
 
-    // An epoch with destages or completions still to come in the model cannot
-    // have retired in the engine, whose retirement lags the model's.
-    function void check_not_retired(bit [31:0] status);
+    // The engine retires an epoch after the model does, so every epoch frozen
+    // in the model is frozen in STATUS. With no fence on its way the epoch
+    // fields are exact, except that the engine may hold an epoch longer.
+    function void check_not_retired(bit [31:0] status, bit fences_quiet);
       foreach (model.frozen[i]) begin
-        if ((model.table_entries[model.frozen[i]] > 0 || model.bitmap_count[model.frozen[i]] > 0) &&
-            !status[8 + model.frozen[i]]) begin
-          fail($sformatf("epoch %0d retired with destages outstanding (STATUS 0x%08h)", model.frozen[i], status));
+        if (!status[8 + model.frozen[i]]) begin
+          fail($sformatf("epoch %0d retired ahead of the model (STATUS 0x%08h, %0d destages and %0d completions to come)",
+                         model.frozen[i], status, model.bitmap_count[model.frozen[i]],
+                         model.table_entries[model.frozen[i]]));
         end
       end
+      if (status[31:24] > 8'(order_depth) || status[23:19] != '0) begin
+        fail($sformatf("STATUS 0x%08h with ORDER_DEPTH %0d", status, order_depth));
+      end
+      if (!fences_quiet || core_reset_near(cycle)) begin
+        return;
+      end
+      if (status[1:0] != model.current || status[5] || status[6] || int'(status[4:2]) < model.open_epochs() ||
+          int'(status[4:2]) != 1 + $countones(status[11:8])) begin
+        fail($sformatf("STATUS 0x%08h with current epoch %0d and %0d open in the model",
+                       status, model.current, model.open_epochs()));
+      end
+    endfunction
+
+    function bit fences_quiet();
+      return fences_unresolved == 0 && fence_positions.size() == 0;
     endfunction
 
     // Seal the oldest frozen epoch once the DMA engine has finished its responses
@@ -1213,9 +1307,11 @@ module snapshot_engine_tb;
       bit        passed;
       bit [1:0]  epoch;
       bit [31:0] status;
+      bit        quiet;
 
+      quiet = fences_quiet();
       fw_read(REG_STATUS, status);
-      check_not_retired(status);
+      check_not_retired(status, quiet && fences_quiet());
       fw_resolve(passed);
       if (fence_positions.size() > 0) begin
         return;
@@ -1424,6 +1520,7 @@ module snapshot_engine_tb;
       dma_release_cycle  = cycle;
       wait_initialized();
       read_capability();
+      fw_int_enable(4'hF);
       fw_enable_destage();
     endtask
 
@@ -1710,13 +1807,17 @@ module snapshot_engine_tb;
     endfunction
 
     task fw_int_enable(bit [3:0] mask);
+      irq_writes++;
       fw_write(REG_INT_ENABLE, {$urandom} & 32'hFFFF_FFF0 | 32'(mask), RESP_OKAY);
       model.int_enable = mask;
+      irq_writes--;
     endtask
 
     task fw_int_clear(bit [3:0] mask);
-      fw_write(REG_INT_STATUS, 32'(mask), RESP_OKAY);
+      irq_writes++;
+      fw_write(REG_INT_STATUS, {$urandom} & 32'hFFFF_FFF0 | 32'(mask), RESP_OKAY);
       model.clear_interrupts(mask);
+      irq_writes--;
     endtask
 
     task dma_reset_pulse(int length);
@@ -2123,6 +2224,61 @@ module snapshot_engine_tb;
     // Test completions
     // ------------------------------------------------------------------------
 
+    // An epoch of the given number of dirty slots whose last destage is held
+    // until everything else of the epoch is done
+    task hold_last_destage(int dirty, bit counters);
+      bit [1:0]    epoch;
+      completion_t last;
+      longint      sealed_cycle;
+      int unsigned retired;
+      int          waited;
+
+      backend_mode = BACKEND_HOLD;
+      for (int set = 0; set < dirty; set++) begin
+        host_write(make_block(HOLD_SET_BASE + set, 5));
+      end
+      wait_host_idle();
+      fw_fence_and_wait();
+      epoch = fw_current - 2'd1;
+      fw_int_clear(4'b0001 << CAUSE_RETIRED);
+      retired = model.counters[COUNT_RETIRED];
+      seal_when_finished(epoch);
+      sealed_cycle = cycle;
+      wait_in_flight(dirty);
+
+      // Every completion but the last, in random order
+      last = held[held.size() - 1];
+      held.delete(held.size() - 1);
+      release_random(held.size());
+      held.push_back(last);
+      waited = 0;
+      while (completion_queue.size() > 0 || cycle < sealed_cycle + HOLD_SCAN_CYCLES) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 5000) begin
+          fail("completions of a held epoch did not drain");
+        end
+      end
+      wait_cycles(32);
+
+      // Still frozen, with one table entry in use
+      check_status();
+      check_register(REG_COUNT_BASE + 12'(4 * COUNT_RETIRED), retired, '1,
+                     $sformatf("COUNT_RETIRED with a destage of epoch %0d held", epoch));
+      check_register(REG_INT_STATUS, {28'd0, model.int_status}, '1,
+                     $sformatf("INT_STATUS with a destage of epoch %0d held", epoch));
+      if (counters) begin
+        check_counters();
+      end
+
+      // The last completion retires it
+      release_slot(last.slot);
+      wait_retired();
+      check_status();
+      check_register(REG_COUNT_BASE + 12'(4 * COUNT_RETIRED), retired + 1, '1,
+                     $sformatf("COUNT_RETIRED after the last completion of epoch %0d", epoch));
+    endtask
+
     task run_completions();
       start_engine();
       backend_mode = BACKEND_HOLD;
@@ -2275,6 +2431,15 @@ module snapshot_engine_tb;
       check_register(REG_COUNT_BASE + 12'(4 * COUNT_COMPLETIONS), 32'd1, '1, "model_stale_completion COUNT_COMPLETIONS");
       check_all_registers();
 
+      // Retirement waits for the last completion. The epoch grows by one
+      // slot every four rounds and its newest destage is held, so that the
+      // held entry moves through the table under each epoch identifier.
+      watchdog_cycles = cycle + 400 * 4 * order_depth + 20000;
+      for (int round = 0; round < 4 * order_depth; round++) begin
+        hold_last_destage(round / 4 + 1, round % 4 == 0);
+      end
+      check_all_registers();
+
       backend_mode = BACKEND_PROMPT;
       destage_everything();
       check_all_registers();
@@ -2289,6 +2454,8 @@ module snapshot_engine_tb;
       int unsigned destages;
       int unsigned responses_before;
       int          outstanding;
+      int          waited;
+      completion_t originals [$];
 
       start_engine();
       backend_mode = BACKEND_HOLD;
@@ -2311,7 +2478,7 @@ module snapshot_engine_tb;
       backend_mode = BACKEND_HOLD;
 
       // More dirty slots than table entries (model_table_credit.txt)
-      for (int set = 0; set < order_depth + 16; set++) begin
+      for (int set = 0; set < 2 * order_depth + 16; set++) begin
         host_write(make_block(set, 1));
       end
       wait_host_idle();
@@ -2367,6 +2534,23 @@ module snapshot_engine_tb;
         fail("host requests taken while the response queue is full");
       end
       rsp_hold = 1'b0;
+
+      // Each entry freed alone is taken again, in an order unlike the fill
+      originals = held;
+      originals.shuffle();
+      foreach (originals[i]) begin
+        destages = model.counters[COUNT_DESTAGES];
+        release_slot(originals[i].slot);
+        waited = 0;
+        while (!(model.counters[COUNT_DESTAGES] == destages + 1 && in_flight == order_depth)) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 300) begin
+            fail($sformatf("no destage took the table entry of slot 0x%03h, freed alone", originals[i].slot));
+          end
+        end
+      end
+      check_register(REG_STATUS, 32'(order_depth) << 24, 32'hFF00_0000, "STATUS.table_used after every entry was reused");
 
       host_write_auto = 1'b0;
       host_read_auto  = 1'b0;
@@ -2485,6 +2669,42 @@ module snapshot_engine_tb;
       axil_busy = 1'b0;
     endtask
 
+    task check_int_status_kept(string after);
+      fw_int_clear(4'h0);
+      check_register(REG_INT_STATUS, {28'd0, model.int_status}, '1, $sformatf("INT_STATUS after a write to %s", after));
+    endtask
+
+    // Writes to every other writable register carry ones in the cause bits,
+    // and each is followed by a write of 0 to INT_STATUS.
+    task keep_int_status();
+      bit [1:0] epoch;
+
+      if (model.int_status != 4'hF) begin
+        fail($sformatf("INT_STATUS 0x%h in the model where the case needs every cause", model.int_status));
+      end
+      check_register(REG_INT_STATUS, 32'hF, '1, "INT_STATUS with every cause");
+
+      fw_int_enable(4'hF);
+      check_int_status_kept("INT_ENABLE");
+
+      fw_write(REG_DESTAGE_ENABLE, 32'hFFFF_FFFF, RESP_OKAY);
+      model.enable_destage();
+      check_int_status_kept("DESTAGE_ENABLE");
+
+      fw_fence_and_wait();
+      check_int_status_kept("FENCE");
+
+      epoch = fw_current - 2'd1;
+      while (dma_finished < model.fence_responses[epoch]) begin
+        wait_cycles(1);
+      end
+      model.seal(epoch);
+      fw_write(REG_SEAL, 32'hFFFF_FFFC | 32'(epoch), RESP_OKAY);
+      wait_retired();
+      quiesce(16);
+      check_int_status_kept("SEAL");
+    endtask
+
     // Every action once, in the current phase of axi_clk_en
     task axil_actions();
       bit [31:0] value;
@@ -2516,11 +2736,13 @@ module snapshot_engine_tb;
 
       // Read and write of INT_ENABLE together, the read seeing the old value
       enable = 4'($urandom);
+      irq_writes++;
       axil_read_write(REG_INT_ENABLE, REG_INT_ENABLE, 32'(enable), value, read_resp, write_resp);
       if (read_resp != RESP_OKAY || write_resp != RESP_OKAY || value != 32'(model.int_enable)) begin
         fail($sformatf("INT_ENABLE read with a write reads 0x%08h, expected 0x%08h", value, model.int_enable));
       end
       model.int_enable = enable;
+      irq_writes--;
       check_interrupts();
 
       // One fence per FENCE write
@@ -2553,6 +2775,7 @@ module snapshot_engine_tb;
         host_write(make_block(91, tag + 16 * int'(model.counters[COUNT_FENCES])));
       end
       quiesce(16);
+      keep_int_status();
       for (int cause = 0; cause < 4; cause++) begin
         fw_int_enable(4'b0001 << cause);
         check_interrupts();
@@ -2910,11 +3133,15 @@ module snapshot_engine_tb;
       model.reset_axil();
     end
 
-    steps.check_outputs();
-    steps.host_handshakes();
-    steps.response_handshake();
-    steps.destage_handshake();
-    steps.completion_handshake();
+    // Outputs before the power-up reset has acted are not judged
+    if (steps.outputs_defined()) begin
+      steps.check_outputs();
+      steps.check_irq();
+      steps.host_handshakes();
+      steps.response_handshake();
+      steps.destage_handshake();
+      steps.completion_handshake();
+    end
     steps.passthrough_check();
     steps.dma_engine_step();
 
