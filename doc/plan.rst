@@ -299,7 +299,9 @@ needs 13,430 um2. At 52% the core is 13,430 / 0.52 = 25,800 um2, which at
 7,000 to 8,000 um2 keeps the core between 178 by 142 um and 185 by 148 um. The
 cells fill 7,250 / (25,800 - 6,180) = 37% of the area outside the macros,
 which leaves room for the clock tree, repair and hold buffers. The floorplan
-script derives the size from the synthesized area in the same way.
+script derives the size from the synthesized area in the same way. With the
+synthesized design (section 9) the cells take 4,825 um2 after the scan swap,
+so the core is (4,825 + 6,180) / 0.52 = 21,170 um2, or 162.6 by 130.1 um.
 
 6.2 Arrangement
 ---------------
@@ -477,8 +479,13 @@ The sizing parameter is ORDER_DEPTH, the number of ordering table entries,
 with a legal range of 32 to 80. It bounds the destages in flight and moves
 the cell count more than any other parameter. An entry holds 41 bits (12-bit
 slot, 2-bit epoch, 26-bit tag and a valid bit) with its slot and epoch match,
-about 20 um2 of cells. ORDER_DEPTH is 64 until the first synthesis sets it.
-The chosen value brings the block nearest 50,000 cells.
+about 20 um2 of cells. The first synthesis at 64 entries gave 24,486 cells,
+about half of the planned 50,000, and each further entry adds about 100
+cells. ORDER_DEPTH is therefore set to 80, the largest legal value, which
+gives 26,525 cells with 8,139 flip-flops and brings the block nearest the
+planned size. The rest of the difference is not made up, because no logic is
+added to reach a size. The estimate of 50,000 cells assumed about 5.9 cells
+per flip-flop, where ASAP7 synthesis gives 3.3 for this design.
 
 10 Verification
 ===============
