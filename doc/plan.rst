@@ -397,8 +397,8 @@ M4      horizontal  Macro supply pins
 M5      vertical    Straps over the standard cells, macro grid across the M4 pins
 M6      horizontal  Straps over the standard cells, pairs at 4.32 um over the macros
 M7      vertical    Straps at a pitch of 10.8 um
-M8      horizontal  Power straps
-M9      vertical    Power straps and the block supply pins
+M8      horizontal  Power straps at a pitch of 21.6 um
+M9      vertical    Power straps at a pitch of 10.8 um, and the block supply pins
 ======  ==========  ==================================================================
 
 M5 and M7 both run vertically. Without the M6 straps over the macros the
@@ -414,7 +414,8 @@ Over the 0.026 mm2 core this is 1.5 to 2.7 W/mm2 on average, while a
 directory macro alone gives 3 mW / 702 um2 = 4.3 W/mm2 and 4.3 mA per rail.
 The drop is judged from feed points on the M9 straps at a bump pitch of 50 um
 for each rail, the feed points of a bump lying on the straps under its 16 um
-pad. The budget is divided along the path as given below.
+pad. The two rails' bumps are offset by 25 um in both directions. The M9
+pairs stand 10.8 um apart, so every pad covers a strap of each rail. The budget is divided along the path as given below.
 
 =====================================  ======
 Part of the path                       Budget
@@ -508,20 +509,25 @@ has counted.
 ==============  ===============================================================================
 Run             Cases
 ==============  ===============================================================================
-workload        Sustained traffic on all channels, the figures below, activity for power
-resets          Each reset alone in mid-traffic, and an access in the first cycle after it
+workload        Sustained traffic on all channels with full-width tags, the figures below,
+                activity for power
+resets          Each reset alone in mid-traffic, an access in the first cycle after it,
+                ``axil_irq`` through an AXI4-Lite reset with a cause set and enabled
 cow             Copy-on-write against a destage of one slot, completion against a write
-same_set        Back-to-back lookups of one set at distances 1 to 4 with write-backs
+same_set        Back-to-back lookups of one set at distances 1 to 4 with write-backs, tags
+                that differ in one bit
 fences          Four epochs open, back-to-back fences, a second FENCE write, fence among writes
 seal_order      Slow DMA engine, seals out of order, a seal before its fence has passed
 completions     Duplicate and stale completions, late completions after a core reset, an
                 epoch held by its last completion in every table entry and epoch identifier
-table_full      Ordering table one entry from full and full, full response queue, each
-                entry freed alone and taken again
+table_full      Ordering table one entry from full and full, random batches of entries
+                freed behind a low ``dst_ready``, full response queue, each entry freed
+                alone and taken again
 set_full        Writes to a full set
 axil            Actions in both phases of ``axi_clk_en``, read and write of one register,
                 counters at full rate, refusals, interrupt, INT_STATUS kept across writes
-                to the other registers
+                to the other registers, each transfer presented while the response before
+                it waits on its ready
 passthrough     Beats through a core reset and through a pass-through reset
 response_count  The count at a fence with responses queued behind rsp
 ==============  ===============================================================================

@@ -117,6 +117,9 @@ module snapshot_engine_tb;
   localparam int SWEEP_CYCLES     = 256;
   localparam int HOLD_SET_BASE    = 100;
   localparam int HOLD_SCAN_CYCLES = 200;
+  localparam int COMMAND_ENTRIES  = 8;
+  localparam int BATCH_ROUNDS     = 48;
+  localparam int DIRTY_TAGS       = 6;
 
   string          test_name;
   real            period_ns;
@@ -194,6 +197,10 @@ module snapshot_engine_tb;
   int        host_tags       = '0;
   int        host_set_low    = '0;
   int        host_set_high   = '0;
+
+  // Random block tags
+  localparam int TAG_CHOICES = 64;
+  bit [25:0] tag_choice [SETS][TAG_CHOICES];
 
   // ==========================================================================
   // Response scoreboard
@@ -404,8 +411,10 @@ module snapshot_engine_tb;
       return core_release_cycle < core_assert_cycle || at <= core_release_cycle + SWEEP_CYCLES + 8;
     endfunction
 
+    // The third axi_clk edge after assertion is the only one that falls 2 to
+    // 3 cycles later, so the slave is in reset there and its outputs are 0.
     function bit axil_reset_certain(longint edge_count);
-      if (axil_assert_edge < 0 || edge_count < axil_assert_edge + 4) begin
+      if (axil_assert_edge < 0 || edge_count < axil_assert_edge + 3) begin
         return 1'b0;
       end
       return axil_release_edge < axil_assert_edge || edge_count <= axil_release_edge + 2;
@@ -445,7 +454,26 @@ module snapshot_engine_tb;
       int set;
 
       set = host_set_low + $urandom_range(host_set_high - host_set_low);
-      return make_block(set, $urandom_range(host_tags - 1));
+      return make_block(set, tag_choice[set][$urandom_range(host_tags - 1)]);
+    endfunction
+
+    // Full-width tags, in pairs that differ in a single bit, so that every
+    // tag bit takes part in the compares. A private xorshift generator fills
+    // the table, which leaves the $urandom sequence of the traffic as it was.
+    function void fill_tag_choices();
+      bit [31:0] state;
+
+      state = 32'h2545_F491;
+      foreach (tag_choice[s, i]) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        if (i % 2 == 0) begin
+          tag_choice[s][i] = state[25:0];
+        end else begin
+          tag_choice[s][i] = tag_choice[s][i - 1] ^ (26'd1 << (state[31:27] % 26));
+        end
+      end
     endfunction
 
     function void host_write(bit [33:0] block);
@@ -2455,8 +2483,10 @@ module snapshot_engine_tb;
       int unsigned responses_before;
       int          outstanding;
       int          waited;
+      int          batch;
       completion_t originals [$];
 
+      watchdog_cycles = 100000;
       start_engine();
       backend_mode = BACKEND_HOLD;
 
@@ -2478,8 +2508,10 @@ module snapshot_engine_tb;
       backend_mode = BACKEND_HOLD;
 
       // More dirty slots than table entries (model_table_credit.txt)
-      for (int set = 0; set < 2 * order_depth + 16; set++) begin
-        host_write(make_block(set, 1));
+      for (int tag = 1; tag <= DIRTY_TAGS; tag++) begin
+        for (int set = 0; set < SETS; set++) begin
+          host_write(make_block(set, tag));
+        end
       end
       wait_host_idle();
       fw_fence_and_wait();
@@ -2520,13 +2552,49 @@ module snapshot_engine_tb;
         fail("two completions did not let exactly two destages through");
       end
 
+      // Batches freed behind a low dst_ready. The command queue takes the
+      // first eight destages of each, and the rest of the batch stays free
+      // in the table until dst_ready rises.
+      for (int round = 0; round < BATCH_ROUNDS; round++) begin
+        destages      = model.counters[COUNT_DESTAGES];
+        batch         = 1 + $urandom_range(15);
+        dst_ready_pct = 0;
+        release_random(COMMAND_ENTRIES + batch);
+        waited = 0;
+        while (completion_queue.size() > 0) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 2000) begin
+            fail("completions of a batch did not drain");
+          end
+        end
+        wait_cycles(16);
+        check_register(REG_COUNT_BASE + 12'(4 * COUNT_DESTAGES), destages + COMMAND_ENTRIES, '1,
+                       "COUNT_DESTAGES with the command queue full");
+        check_register(REG_STATUS, 32'(order_depth - batch) << 24, 32'hFF00_0000,
+                       "STATUS.table_used with a batch of entries free");
+
+        dst_ready_pct = 100;
+        waited = 0;
+        while (model.counters[COUNT_DESTAGES] < destages + COMMAND_ENTRIES + batch && waited < 1000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        wait_cycles(40);
+        if (model.counters[COUNT_DESTAGES] != destages + COMMAND_ENTRIES + batch || in_flight != order_depth) begin
+          fail($sformatf("%0d entries freed behind a low dst_ready let %0d destages through",
+                         COMMAND_ENTRIES + batch, model.counters[COUNT_DESTAGES] - destages));
+        end
+      end
+
       // With a full response queue host lookups wait, and the back end goes on
       rsp_hold = 1'b1;
       wait_cycles(100);
       outstanding = write_outstanding.size() + read_outstanding.size();
+      destages    = model.counters[COUNT_DESTAGES];
       release_random(5);
       wait_cycles(100);
-      if (model.counters[COUNT_DESTAGES] != destages + 8) begin
+      if (model.counters[COUNT_DESTAGES] != destages + 5) begin
         fail("destages stalled behind a full response queue");
       end
       check_register(REG_RESPONSE_COUNT, model.response_count + 8, '1, "RESPONSE_COUNT with a full response queue");
@@ -2669,6 +2737,139 @@ module snapshot_engine_tb;
       axil_busy = 1'b0;
     endtask
 
+    // Back-to-back transfers with held responses
+    task axil_back_to_back();
+      axil_request_t transfers [$];
+      bit [3:0]      enable;
+      bit            read_open;
+      bit            write_open;
+      bit            read_taken;
+      bit            write_taken;
+      bit            read_done;
+      bit            write_done;
+      bit [31:0]     read_expected;
+      bit [1:0]      read_resp_expected;
+      bit [1:0]      write_resp_expected;
+      int            read_hold;
+      int            write_hold;
+      int            waited;
+
+      // Read and write pairings
+      enable = 4'($urandom);
+      transfers.push_back('{write: 1'b0, address: REG_CAPABILITY,  data: 32'd0});
+      transfers.push_back('{write: 1'b0, address: 12'h01C,         data: 32'd0});
+      transfers.push_back('{write: 1'b1, address: REG_INT_ENABLE,  data: 32'(enable)});
+      transfers.push_back('{write: 1'b0, address: REG_INT_ENABLE,  data: 32'd0});
+      transfers.push_back('{write: 1'b1, address: REG_CAPABILITY,  data: $urandom});
+      transfers.push_back('{write: 1'b1, address: REG_INT_ENABLE,  data: 32'(~enable)});
+      transfers.push_back('{write: 1'b0, address: REG_INT_ENABLE,  data: 32'd0});
+
+      axil_acquire();
+      irq_writes++;
+      enable     = model.int_enable;
+      read_open  = 1'b0;
+      write_open = 1'b0;
+      read_hold  = 0;
+      write_hold = 0;
+      waited     = 0;
+      wait_axi_edge();
+      while (transfers.size() > 0 || axil_arvalid || axil_awvalid || read_open || write_open) begin
+
+        // Next transfer at once
+        if (!axil_arvalid && !axil_awvalid && transfers.size() > 0) begin
+          if (transfers[0].write) begin
+            axil_awvalid = 1'b1;
+            axil_awaddr  = transfers[0].address;
+            axil_wvalid  = 1'b1;
+            axil_wdata   = transfers[0].data;
+          end else begin
+            axil_arvalid = 1'b1;
+            axil_araddr  = transfers[0].address;
+          end
+        end
+        axil_rready = read_hold == 0;
+        axil_bready = write_hold == 0;
+        if (read_hold > 0) begin
+          read_hold--;
+        end
+        if (write_hold > 0) begin
+          write_hold--;
+        end
+
+        wait_axi_edge();
+        waited++;
+        if (waited > 200) begin
+          fail("back-to-back AXI4-Lite transfers did not complete");
+        end
+        read_taken  = axil_arvalid && seen.axil_arready;
+        write_taken = axil_awvalid && axil_wvalid && seen.axil_awready && seen.axil_wready;
+        read_done   = seen.axil_rvalid && axil_rready;
+        write_done  = seen.axil_bvalid && axil_bready;
+
+        // Responses held until accepted
+        if (seen.axil_rvalid && !read_open) begin
+          fail("axil_rvalid with no read taken");
+        end
+        if (seen.axil_bvalid && !write_open) begin
+          fail("axil_bvalid with no write taken");
+        end
+        if (read_open && !(seen.axil_rvalid && seen.axil_rdata == read_expected &&
+                           seen.axil_rresp == read_resp_expected)) begin
+          fail($sformatf("read data 0x%08h (%0d) where 0x%08h (%0d) is held for axil_rready",
+                         seen.axil_rdata, seen.axil_rresp, read_expected, read_resp_expected));
+        end
+        if (write_open && !(seen.axil_bvalid && seen.axil_bresp == write_resp_expected)) begin
+          fail($sformatf("write response %0d where %0d is held for axil_bready",
+                         seen.axil_bresp, write_resp_expected));
+        end
+
+        // One transfer at a time
+        if ((read_taken || write_taken) && ((read_open && !read_done) || (write_open && !write_done))) begin
+          fail($sformatf("%s of 0x%03h taken while a response waits", read_taken ? "read" : "write",
+                         read_taken ? axil_araddr : axil_awaddr));
+        end
+        if (read_done) begin
+          read_open = 1'b0;
+        end
+        if (write_done) begin
+          write_open = 1'b0;
+        end
+
+        // Expected responses at the take
+        if (read_taken) begin
+          read_open          = 1'b1;
+          read_hold          = 2 + $urandom_range(3);
+          read_resp_expected = RESP_OKAY;
+          case (axil_araddr)
+            REG_CAPABILITY : read_expected = {20'd0, 4'd4, 8'(order_depth)};
+            REG_INT_ENABLE : read_expected = {28'd0, enable};
+            default : begin
+              read_expected      = 32'd0;
+              read_resp_expected = RESP_SLVERR;
+            end
+          endcase
+          axil_arvalid = 1'b0;
+          void'(transfers.pop_front());
+        end
+        if (write_taken) begin
+          write_open          = 1'b1;
+          write_hold          = 2 + $urandom_range(3);
+          write_resp_expected = axil_awaddr == REG_INT_ENABLE ? RESP_OKAY : RESP_SLVERR;
+          if (axil_awaddr == REG_INT_ENABLE) begin
+            enable           = axil_wdata[3:0];
+            model.int_enable = enable;
+          end
+          axil_awvalid = 1'b0;
+          axil_wvalid  = 1'b0;
+          void'(transfers.pop_front());
+        end
+      end
+      axil_rready = 1'b1;
+      axil_bready = 1'b1;
+      axil_busy   = 1'b0;
+      irq_writes--;
+    endtask
+
     task check_int_status_kept(string after);
       fw_int_clear(4'h0);
       check_register(REG_INT_STATUS, {28'd0, model.int_status}, '1, $sformatf("INT_STATUS after a write to %s", after));
@@ -2743,6 +2944,9 @@ module snapshot_engine_tb;
       end
       model.int_enable = enable;
       irq_writes--;
+      check_interrupts();
+
+      axil_back_to_back();
       check_interrupts();
 
       // One fence per FENCE write
@@ -3076,6 +3280,31 @@ module snapshot_engine_tb;
       if (value != 0) begin
         fail("INT_ENABLE not cleared by the AXI4-Lite reset");
       end
+
+      // Interrupt through an AXI4-Lite reset
+      fw_int_enable(4'hF);
+      backend_send({8'd201, 4'd7}, 2'd2);
+      waited = 0;
+      while (!seen.axil_irq) begin
+        wait_axi_edge();
+        waited++;
+        if (waited > IRQ_LAG_DROPPED) begin
+          fail("axil_irq did not rise for a dropped completion");
+        end
+      end
+      axil_acquire();
+      axil_reset_pulse(12);
+      for (int i = 0; i < 24; i++) begin
+        wait_axi_edge();
+        if (seen.axil_irq) begin
+          fail("axil_irq is 1 after the AXI4-Lite reset, before INT_ENABLE was written");
+        end
+      end
+      axil_busy = 1'b0;
+      check_register(REG_INT_STATUS, 32'd1 << CAUSE_DROPPED, 32'd1 << CAUSE_DROPPED,
+                     "INT_STATUS.dropped after the AXI4-Lite reset");
+      fw_int_enable(4'hF);
+      check_interrupts();
       fw_loop_on = 1'b1;
       wait_cycles(600);
 
@@ -3212,6 +3441,7 @@ module snapshot_engine_tb;
     // Traffic defaults
     order_depth       = 64;
     model             = new(order_depth);
+    steps.fill_tag_choices();
     watchdog_cycles   = 40000;
     host_tags         = 8;
     host_set_low      = 0;
