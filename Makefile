@@ -19,7 +19,7 @@ RESULTS_DIR    := $(FLOW_DIR)/results/asap7/snapshot_engine/base
 REPORTS_DIR    := $(FLOW_DIR)/reports/asap7/snapshot_engine/base
 LOG_DIR        := $(FLOW_DIR)/logs/asap7/snapshot_engine/base
 
-# Threads for one flow run; give 4 when two runs go side by side.
+# Threads for one flow run. Give 4 when two runs go side by side.
 NUM_CORES      ?= 8
 ORDER_DEPTH    ?=
 
@@ -43,17 +43,18 @@ OPENROAD = openroad -exit -no_splash -no_init -threads $(NUM_CORES)
 # ----------------------------------------------------------------------------
 
 # build/ outlives checkouts, so a stage reruns when the content of its
-# inputs changes, never for a date. The stage before is finished first,
-# because its stamp is one of the inputs. STAGE.hash is rewritten only when the
+# inputs changes, never for a date. STAGE.hash is rewritten only when the
 # files (2), the words (3) or the sections of flow/config.mk whose titles
 # begin with the words in (4) differ from the last run, and STAGE.done
-# follows it.
+# follows it. The stage before is finished first, because its stamp is one
+# of the inputs. A section title is the line between two rules, so comments
+# inside a section stay part of it.
 define hash_inputs
 	@mkdir -p $(STAMP_DIR)
 	@( set -e; sha256sum $(2) | sed 's|$(PROJECT_ROOT)/||'; \
 	   echo "settings: $(3)"; \
 	   for section in $(4); do \
-	       awk -v title="# $$section" '/^# =+$$/ { next } /^# [A-Z]/ { keep = (index($$0, title) == 1) } keep' flow/config.mk; \
+	       awk -v title="# $$section" '/^# =+$$/ { ruled = !ruled; next } ruled { keep = (index($$0, title) == 1) } keep' flow/config.mk; \
 	   done ) > $(STAMP_DIR)/$(1).hash.new
 	@if cmp -s $(STAMP_DIR)/$(1).hash.new $(STAMP_DIR)/$(1).hash; then \
 	     rm $(STAMP_DIR)/$(1).hash.new; \
@@ -129,7 +130,7 @@ place: $(STAMP_DIR)/place.done $(REPORTS_DIR)/timing_3_3_place_gp.rpt $(REPORTS_
 global-place: $(STAMP_DIR)/global_place.done $(REPORTS_DIR)/timing_3_3_place_gp.rpt
 
 $(STAMP_DIR)/global_place.hash: FORCE $(STAMP_DIR)/floorplan.done
-	$(call hash_inputs,global_place,flow/snapshot_engine/scan_stitch.tcl flow/snapshot_engine/supply_connect.tcl $(STAMP_DIR)/floorplan.done,,Design Placement)
+	$(call hash_inputs,global_place,flow/snapshot_engine/scan_stitch.tcl flow/snapshot_engine/supply_connect.tcl flow/snapshot_engine/place_repair.tcl $(STAMP_DIR)/floorplan.done,,Design Placement)
 
 $(STAMP_DIR)/global_place.done: $(STAMP_DIR)/global_place.hash $(STAMP_DIR)/floorplan.done
 	rm -f $(RESULTS_DIR)/3_*
@@ -167,14 +168,160 @@ placement-image: $(STAMP_DIR)/place.done
 	$${PYTHON_EXE:-python3} flow/snapshot_engine/layout_image.py $(REPORTS_DIR)/placement.boxes doc/figures/placement.png 800
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Both corners from the tree on. Synthesis and placement keep the slow
+# corner alone, so CORNERS reaches only these stages.
+CORNERS        := slow fast
+ORFS_CORNERS    = $(ORFS) CORNERS="$(CORNERS)"
+CTS_INPUTS     := flow/snapshot_engine/clock.tcl flow/snapshot_engine/post_cts.tcl \
+                  constraints/snapshot_engine.sdc
+
+.PHONY: cts
+cts: $(STAMP_DIR)/cts.done
+
+$(STAMP_DIR)/cts.hash: FORCE $(STAMP_DIR)/place.done
+	$(call hash_inputs,cts,$(CTS_INPUTS) $(STAMP_DIR)/place.done,$(CORNERS),Clock)
+
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash $(STAMP_DIR)/place.done
+	rm -f $(RESULTS_DIR)/4_* $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
+	$(ORFS_CORNERS) do-cts
+	cp $< $@
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+.PHONY: global-route route
+global-route: $(STAMP_DIR)/global_route.done
+route: $(STAMP_DIR)/route.done
+
+$(STAMP_DIR)/global_route.hash: FORCE $(STAMP_DIR)/cts.done
+	$(call hash_inputs,global_route,flow/snapshot_engine/global_route.tcl $(STAMP_DIR)/cts.done,,Global)
+
+$(STAMP_DIR)/global_route.done: $(STAMP_DIR)/global_route.hash $(STAMP_DIR)/cts.done
+	rm -f $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
+	$(ORFS_CORNERS) do-5_1_grt
+	cp $< $@
+
+$(STAMP_DIR)/route.hash: FORCE $(STAMP_DIR)/global_route.done
+	$(call hash_inputs,route,$(STAMP_DIR)/global_route.done,,Detailed)
+
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash $(STAMP_DIR)/global_route.done
+	rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.* $(RESULTS_DIR)/6_*
+	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# A new final database makes any earlier ECO stale, so its results go.
+ECO_DIR        := $(FLOW_DIR)/results/asap7/snapshot_engine/eco
+
+.PHONY: finish gds
+finish gds: $(STAMP_DIR)/finish.done
+
+$(STAMP_DIR)/finish.hash: FORCE $(STAMP_DIR)/route.done
+	$(call hash_inputs,finish,flow/snapshot_engine/final.tcl $(STAMP_DIR)/route.done,,Finishing)
+
+$(STAMP_DIR)/finish.done: $(STAMP_DIR)/finish.hash $(STAMP_DIR)/route.done
+	rm -f $(RESULTS_DIR)/6_* $(STAMP_DIR)/eco.*
+	rm -rf $(ECO_DIR)
+	$(ORFS_CORNERS) do-finish do-gds
+	test -s $(RESULTS_DIR)/6_final.gds
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# doc/figures/layout.png is generated here and committed.
+.PHONY: layout-image
+layout-image: $(STAMP_DIR)/finish.done
+	IMAGE_ODB=$(FINAL_DIR)/6_final.odb IMAGE_BOXES=$(REPORTS_DIR)/layout.boxes \
+	    $(OPENROAD) flow/snapshot_engine/layout_image.tcl
+	$${PYTHON_EXE:-python3} flow/snapshot_engine/layout_image.py $(REPORTS_DIR)/layout.boxes doc/figures/layout.png 800
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Hold buffers and resizes on the routed block, from sign-off's parasitics
+# when a run left them. The result is a flow variant of its own.
+SIGNOFF_DIR    := $(BUILD_DIR)/signoff/snapshot_engine
+
+.PHONY: eco
+eco: $(STAMP_DIR)/eco.done
+
+$(STAMP_DIR)/eco.hash: FORCE $(STAMP_DIR)/finish.done
+	$(call hash_inputs,eco,flow/snapshot_engine/eco.tcl $(STAMP_DIR)/finish.done,,ECO)
+
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/finish.done
+	rm -rf $(ECO_DIR)
+	$(ORFS_CORNERS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/eco.tcl \
+	    RUN_LOG_NAME_STEM=eco ECO_SOURCE_DIR=$(RESULTS_DIR) ECO_SPEF_DIR=$(SIGNOFF_DIR)/parasitics
+	$(ORFS_CORNERS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(ECO_DIR)/6_final.gds
+	cp $< $@
+
+# The ECO's database once it exists, else the base flow's.
+FINAL_DIR       = $(if $(wildcard $(STAMP_DIR)/eco.done),$(ECO_DIR),$(RESULTS_DIR))
+FINAL_VARIANT   = $(if $(wildcard $(STAMP_DIR)/eco.done),eco,base)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each corner's timing model is written in a session of its own, because
+# with both corners loaded the fast model took the slow clock-to-output.
+HANDOFF_DIR    := $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: $(STAMP_DIR)/finish.done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(CORNERS); do \
+	    $(ORFS) CORNERS=$$corner FLOW_VARIANT=$(FINAL_VARIANT) run \
+	        RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	        HANDOFF_SOURCE_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	done
+	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/snapshot_engine.gds
+	cp $(FINAL_DIR)/6_final.v $(HANDOFF_DIR)/snapshot_engine.v
+	cp $(FINAL_DIR)/6_final.spef $(HANDOFF_DIR)/snapshot_engine.spef
+	@ls -l $(HANDOFF_DIR)
+	@for view in gds lef v spef sdc; do test -s $(HANDOFF_DIR)/snapshot_engine.$$view || { echo "handoff: no $$view"; exit 1; }; done
+	@for corner in $(CORNERS); do test -s $(HANDOFF_DIR)/snapshot_engine_$$corner.lib || { echo "handoff: no $$corner timing model"; exit 1; }; done
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# CI can't record, so it passes SIGNOFF_ARGS empty.
+SIGNOFF_ARGS   ?= --record
+
+# Every check runs even when one before it fails, and the target fails if
+# any did.
+.PHONY: signoff
+signoff: $(STAMP_DIR)/finish.done
+	@failed=""; \
+	signoff run signoff/snapshot_engine.toml -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for check in check-withdrawn check-floorplan scan-shift reset-x clock-report; do \
+	    $(MAKE) --no-print-directory $$check NETLIST_ODB=$(FINAL_DIR)/6_final.odb || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 .PHONY: check-withdrawn test-check-withdrawn check-floorplan test-check-floorplan ci-flow test-ci-flow
 
 check-withdrawn: $(STAMP_DIR)/synth.done
-	tclsh scripts/check_withdrawn.tcl -platform $(PLATFORM_DIR) $(RESULTS_DIR)/1_2_yosys.v
-	$(if $(wildcard $(RESULTS_DIR)/3_place.odb),WITHDRAWN_CHECK_ARGS="$(RESULTS_DIR)/3_place.odb" $(OPENROAD) scripts/check_withdrawn.tcl)
+	tclsh scripts/check_withdrawn.tcl -platform $(PLATFORM_DIR) $(RESULTS_DIR)/1_2_yosys.v \
+	    $(wildcard $(FINAL_DIR)/6_final.v $(FINAL_DIR)/6_final.gds)
+	$(if $(wildcard $(RESULTS_DIR)/3_place.odb),WITHDRAWN_CHECK_ARGS="$(RESULTS_DIR)/3_place.odb $(wildcard $(FINAL_DIR)/6_final.odb)" $(OPENROAD) scripts/check_withdrawn.tcl)
 
 # The hand-written netlist names the withdrawn macro, so the check must fail.
 test-check-withdrawn:
@@ -212,6 +359,18 @@ ci-flow: $(STAMP_DIR)/global_place.done
 	@test -s $(REPORTS_DIR)/flow_checks.rpt || { echo "ci-flow: no flow check report"; exit 1; }
 	@cat $(REPORTS_DIR)/flow_checks.rpt
 	@tail -1 $(REPORTS_DIR)/flow_checks.rpt | grep -q "^RESULT PASS$$"
+
+# The same checks on the committed SDC plus a constraint on a missing port
+# must fail.
+test-ci-flow: $(STAMP_DIR)/global_place.done
+	mkdir -p $(FLOW_DIR)/tests
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/flow_checks.tcl \
+	    RUN_LOG_NAME_STEM=flow_checks_test CHECK_STAGE=3_3_place_gp \
+	    BLOCK_SDC=$(PROJECT_ROOT)/tests/cases/unmatched_constraint.sdc \
+	    CHECK_REPORT=$(FLOW_DIR)/tests/flow_checks.rpt
+	@grep -q "^FAIL constraints that match nothing" $(FLOW_DIR)/tests/flow_checks.rpt || \
+	    { echo "test-ci-flow: the unmatched constraint went unnoticed"; exit 1; }
+	@echo "test-ci-flow: failed on the unmatched constraint, as it must"
 
 # ============================================================================
 # Protocol models
@@ -346,18 +505,6 @@ test-clock-report:
 	@grep -q "no built clock tree" $(SCRIPT_DIR)/clock_test/clock/clock_slow.log \
 	     || { echo "test-clock-report: no tree was not the cause"; exit 1; }
 	@echo "test-clock-report: failed on the placed database, as it must"
-
-# The same checks on the committed SDC plus a constraint on a missing port
-# must fail.
-test-ci-flow: $(STAMP_DIR)/global_place.done
-	mkdir -p $(FLOW_DIR)/tests
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/flow_checks.tcl \
-	    RUN_LOG_NAME_STEM=flow_checks_test CHECK_STAGE=3_3_place_gp \
-	    BLOCK_SDC=$(PROJECT_ROOT)/tests/cases/unmatched_constraint.sdc \
-	    CHECK_REPORT=$(FLOW_DIR)/tests/flow_checks.rpt
-	@grep -q "^FAIL constraints that match nothing" $(FLOW_DIR)/tests/flow_checks.rpt || \
-	    { echo "test-ci-flow: the unmatched constraint went unnoticed"; exit 1; }
-	@echo "test-ci-flow: failed on the unmatched constraint, as it must"
 
 # ============================================================================
 # Continuous integration

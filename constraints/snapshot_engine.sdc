@@ -133,8 +133,8 @@ port_budget in  $core_reference 560 [get_ports {axi_clk_en scan_in[*]}]
 port_budget out $core_reference 560 [get_ports {scan_out[*]}]
 
 # scan_en changes only between shift and capture, which sign-off times at
-# the shift period. The flow, which times it at the core period, gives it
-# the whole cycle so the placer does not chase its 7,000-load tree.
+# the shift period. The flow times it at the core period and gives it the
+# whole cycle, so the placer does not chase its tree to every scan flop.
 if {$sdc_mode eq "flow"} {
     port_budget in $core_reference 0 [get_ports scan_en]
 } else {

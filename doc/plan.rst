@@ -396,7 +396,7 @@ M1, M2  horizontal  Standard cell rails
 M4      horizontal  Macro supply pins
 M5      vertical    Straps over the standard cells, macro grid across the M4 pins
 M6      horizontal  Straps over the standard cells, pairs at 4.32 um over the macros
-M7      vertical    Straps at a pitch of 10.8 um
+M7      vertical    Straps at a pitch of 10.8 um, 4.32 um over the macros
 M8      horizontal  Power straps at a pitch of 21.6 um
 M9      vertical    Power straps at a pitch of 10.8 um, and the block supply pins
 ======  ==========  ==================================================================

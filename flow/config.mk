@@ -68,7 +68,7 @@ export MAX_ROUTING_LAYER        = M7
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL    = $(BLOCK_DIR)/supply_connect.tcl
-export POST_RESIZE_TCL          = $(BLOCK_DIR)/supply_connect.tcl
+export POST_RESIZE_TCL          = $(BLOCK_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 
@@ -78,3 +78,48 @@ export ENABLE_DPO               = 0
 export PLACE_DENSITY            = 0.60
 export TNS_END_PERCENT          = 100
 export SKIP_REPORT_METRICS      = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The Makefile passes CORNERS = slow fast from here on, so the tree and
+# every later repair see both corners. The memories have one typical view,
+# which serves at both.
+export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export PRE_CTS_TCL              = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL             = $(BLOCK_DIR)/post_cts.tcl
+export FLOW_SDC                 = $(PROJECT_ROOT)/constraints/snapshot_engine.sdc
+export CTS_BUF_LIST             = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING   = 1
+
+# Hold is repaired to 5 ps over the SDC's 8 ps uncertainty at the fast
+# corner, for the difference between the flow's parasitics and sign-off's.
+export HOLD_SLACK_MARGIN        = 5
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL     = $(BLOCK_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR      = 1
+
+# A few overflowed edges are left to the detailed router instead of
+# stopping the stage. The congestion report is read after every run.
+export GLOBAL_ROUTE_ARGS        = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                  -verbose -allow_congestion
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# ASAP7 has no antenna rules.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL     = $(BLOCK_DIR)/final.tcl

@@ -7,21 +7,44 @@
 Runs
 =======
 
-Each run below was made with ``make place`` (runs 1 and 2) from the state of
-the repository named in its row. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV derates and 35 ps setup uncertainty, after the placer's
-own parasitics estimate, in the functional view (``scan_en`` held at 0).
-Hold is not analysed before the clock tree. Overflow is the global
-placer's routability estimate, the share of tiles over capacity. A dash
-marks a figure that the run did not reach.
+Every run below was made with ``make place`` from the working tree on top
+of the repository's first commit, with the RTL as it stood at the time
+given. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates
+and 35 ps setup uncertainty, on the placer's parasitics estimate, in the
+functional view (``scan_en`` held at 0), after detailed placement unless
+the stage column says otherwise. Hold is not analysed before the clock
+tree, and no run was routed, so those columns are empty. Overflow is the
+global placer's routability estimate, the share of tiles over capacity.
+Area is the core area.
 
-=====  ============================  ===============  =========  ========  ======  ========  =====  ============
-Run    State                         Stage reached    WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Cell area
-=====  ============================  ===============  =========  ========  ======  ========  =====  ============
-1      RTL at ORDER_DEPTH 64, first  global place     +124.7     0         --      7.6%      --     --
-       flow scripts                  (failed in
-                                     detailed place)
-=====  ============================  ===============  =========  ========  ======  ========  =====  ============
+The runs are listed below.
 
-The records of the runs that decided something are in this folder, one
-file per run.
+===  ============================  ==============  =========  ==========  ====  ========  ===  ==========
+Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  Overflow  DRC  Area (um2)
+===  ============================  ==============  =========  ==========  ====  ========  ===  ==========
+1    RTL of 16:48, first scripts   global place    +124.7     0           --    7.6%      --   20,406
+2    run 1 with legalization only  detailed place  +79.2      0           --    6.8%      --   20,406
+3    RTL of 17:08, banded columns  detailed place  +98.6      0           --    5.1%      --   21,153
+4    run 3, comments only          detailed place  +98.6      0           --    5.1%      --   21,153
+5    RTL of 17:57                  detailed place  -80.6      -8,414.6    --    6.1%      --   21,168
+6    run 5 with setup repair       detailed place  -18.3      -439.8      --    6.1%      --   21,168
+8    run 6, bitmaps moved, macro   detailed place  +107.2     0           --    6.1%      --   21,168
+     grid with M7
+===  ============================  ==============  =========  ==========  ====  ========  ===  ==========
+
+Run 1 stopped in detailed placement, and its figure is from global
+placement. Run 4 repeated run 3 with every figure equal. The records of
+the runs that decided something are in this folder:
+
+- ``run01_first_placement.rst``: regions broken by the placement improver,
+  the flow's ``scan_en`` budget.
+- ``run02_regions_and_scan_enable.rst``: pass-through flops bunched in the
+  middle of their columns, supply pins of repair buffers left open.
+- ``run03_banded_columns.rst``: pass-through bands, port paths for the RTL.
+- ``run05_rtl_change.rst``: the merge loop missed after a change elsewhere.
+- ``run06_setup_repair.rst``: setup repair ahead of legalization, and a
+  global route that found the congestion beside bitmap B1.
+- ``run08_bitmap_position.rst``: bitmaps off the mouth of channel 1, and
+  the macro grid's own M7 straps.
+
+``placement_timing.txt`` holds an excerpt of the stage report of run 6.

@@ -47,7 +47,6 @@ set column_width     8.0
 set column_margin    4.0
 set channel_width    20.0
 set stack_gap        0.960
-set bitmap_channel   14.0
 
 # Pass-through columns at the edges, directory field between them
 set field_left  [expr {$core_left + $column_width + $column_margin}]
@@ -104,13 +103,16 @@ dict for {bank inst} $banks {
 # ============================================================================
 
 # Both face the destage scanner between them, B0 with MY and B1 with R0.
+# B0 stands under the first directory column and B1 under the second, so
+# the scanner fills the mouth of channel 1 and no macro narrows it. With
+# B1 under the channel's mouth, global routing overflowed there.
 set bitmaps [find_macros_of fakeregfile_128x64 {^u_epoch_bitmap\.u_sram(\d)\.u_macro$}]
 if {[lsort -integer [dict keys $bitmaps]] ne {0 1}} {
     error "macros: bitmap macros found: [lsort -integer [dict keys $bitmaps]]"
 }
 
-set bitmap_x0 [on_grid [expr {$field_left + $side_margin}]]
-set bitmap_x1 [on_grid [expr {$bitmap_x0 + $bitmap_width + $bitmap_channel}]]
+set bitmap_x0 [on_grid [lindex $column_x 0]]
+set bitmap_x1 [on_grid [lindex $column_x 1]]
 set bitmap_y  [expr {ceil($core_bottom / 0.048) * 0.048}]
 place_macro -macro_name [[dict get $bitmaps 0] getName] -location [list $bitmap_x0 $bitmap_y] -orientation MY
 place_macro -macro_name [[dict get $bitmaps 1] getName] -location [list $bitmap_x1 $bitmap_y] -orientation R0

@@ -29,7 +29,7 @@ if {$flop_count < $chain_count} {
 }
 
 # Strips of equal flop count from west to east, each walked from north to
-# south, so chain k starts under scan_in[k] and ends over scan_out[k].
+# south, so chain k starts near scan_in[k] and ends near scan_out[k].
 set flops [lsort -integer -index 0 $flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -59,6 +59,37 @@ proc output_net {inst} {
     return $net
 }
 
+# A net that drives nothing goes with its driver, when that is a tie cell
+# or a buffer, and so on up the chain of drivers.
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach driver $drivers {
+        if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+            error "scan_stitch: [$driver getName] drives a scan output and is no tie cell or buffer"
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead_net $input
+    }
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in  [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -74,21 +105,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [output_net $inst]
     }
 
-    # scan_out is tied low until now. Its tie cell goes, and the port joins
-    # the last flop's output.
+    # scan_out is tied low until now, through a buffer that synthesis put
+    # on each port. The buffer and its tie cell go with the old net, else
+    # the netlist keeps a second driver on a net named after the port.
     set old_net [$scan_out getNet]
     if {$old_net ne "NULL"} {
         $scan_out disconnect
-        set iterms [$old_net getITerms]
-        if {[llength [$old_net getBTerms]] == 0 && [llength $iterms] == 1} {
-            set driver [[lindex $iterms 0] getInst]
-            if {[string match TIE* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
-            }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_dead_net $old_net
     }
     $scan_out connect $net
 }

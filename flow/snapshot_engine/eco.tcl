@@ -1,0 +1,93 @@
+# ============================================================================
+# eco.tcl
+# Hold and setup repair on the routed block
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source_dir $::env(ECO_SOURCE_DIR)
+read_db $source_dir/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PRE_FINAL_REPORT_TCL)
+
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(FLOW_SDC)]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off's own extraction when a run left one, else OpenRCX with the
+# platform's rules.
+set spef_dir $::env(ECO_SPEF_DIR)
+if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef_dir/$corner.spef
+    }
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set locations [dict create]
+foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Nets whose pins were added, resized or moved lose their wires, so the
+# detailed router takes them up again from the new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+file mkdir $::env(RESULTS_DIR)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

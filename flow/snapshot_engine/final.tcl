@@ -1,0 +1,9 @@
+# ============================================================================
+# final.tcl
+# Layer resistance for the final drop analysis
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, and the drop analysis stops
+# on the straps there (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
