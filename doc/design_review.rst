@@ -72,12 +72,12 @@ planned has no run yet.
      - A completion selects the tag of its way from the row inside the merge loop, about 250 ps more than a host lookup, which leaves no margin.
      - Serious
      - The ordering table holds the tag of each destage and supplies it at issue.
-     - Placed timing of the merge loop with a completion path, planned
+     - Merge-loop paths at placement and global route, ``runs/run06_setup_repair.rst`` and ``runs/run09_first_route.rst``. Sign-off slack with a completion path among the worst paths, planned
    * - R9
      - With the pass-through kept inside the macro band, the bus and the channel to spine nets need most of the free M6 tracks over the macros.
      - Serious
      - The bus pins and register columns are spread over the whole west and east edges, which leaves 45% of the free tracks in use.
-     - Global-route congestion over the macro band with the layout picture, planned
+     - Global route of run 9 without overflow, M6 used to 34.8%, ``runs/route_congestion.txt`` and ``runs/run09_first_route.rst``, with ``doc/figures/placement.png``
    * - M1
      - An ``axi_clk_en`` that followed the divided clock would make ``axi_clk`` rise a core cycle late and use up the AXI4-Lite budget.
      - Minor
@@ -112,7 +112,7 @@ planned has no run yet.
      - The platform bars SDF and ICG cells and maps flip-flops to DFFHQx4, which has no scan twin.
      - Minor
      - The flow lifts the bar, keeps DFFHQx4 out and swaps the flip-flops to SDFH by script.
-     - Synthesis log and scan chain check, planned
+     - ``runs/synthesis_sizing.rst`` (no DFFHQx4), ``make scan-shift`` on the clock-tree database of run 9 (16 chains flushed)
    * - N1
      - The budget reading proposed to split the 3% IR limit between the block and the controller.
      - Not adopted

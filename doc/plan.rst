@@ -253,7 +253,10 @@ that followed the divided clock would make ``axi_clk`` rise a core cycle late
 and use up the AXI4-Lite budget. Counters, sticky status and interrupt causes
 are kept on ``clk``, so that no one-cycle event is missed in either phase,
 and an action written over AXI4-Lite reaches ``clk`` as one core-cycle pulse.
-The SRAM clock pins hang on the register tree, not on a macro tree.
+The SRAM clock pins hang on the register tree, not on a macro tree. The
+ordering table's 160 entry gates drive their flip-flops without a tree
+below them, the tag gates at ICGx4, because each entry's flip-flops are
+spread over the whole table.
 
 5.2 Resets
 ----------

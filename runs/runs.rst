@@ -13,7 +13,9 @@ given. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates
 and 35 ps setup uncertainty, on the placer's parasitics estimate, in the
 functional view (``scan_en`` held at 0), after detailed placement unless
 the stage column says otherwise. Hold is not analysed before the clock
-tree, and no run was routed, so those columns are empty. Overflow is the
+tree, and runs before 9 were not routed, so those columns are empty.
+Runs 7 and 9 went past placement, and their records say how they were
+made and at which stage each figure was read. Overflow is the
 global placer's routability estimate, the share of tiles over capacity.
 Area is the core area.
 
@@ -28,8 +30,11 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
 4    run 3, comments only          detailed place  +98.6      0           --    5.1%      --   21,153
 5    RTL of 17:57                  detailed place  -80.6      -8,414.6    --    6.1%      --   21,168
 6    run 5 with setup repair       detailed place  -18.3      -439.8      --    6.1%      --   21,168
+7    run 5 copy, clock tree trial  clock tree      +6.7       0           +1.7  --        --   21,168
 8    run 6, bitmaps moved, macro   detailed place  +107.2     0           --    6.1%      --   21,168
      grid with M7
+9    run 8 bitmaps, stitch and     routed          --         --          --    0         --   21,168
+     grid fixes, no macro M7
 ===  ============================  ==============  =========  ==========  ====  ========  ===  ==========
 
 Run 1 stopped in detailed placement, and its figure is from global
@@ -44,7 +49,11 @@ the runs that decided something are in this folder:
 - ``run05_rtl_change.rst``: the merge loop missed after a change elsewhere.
 - ``run06_setup_repair.rst``: setup repair ahead of legalization, and a
   global route that found the congestion beside bitmap B1.
+- ``run07_clock_tree.rst``: the AXI gate's branch, hold buffers and the
+  ordering table's trees, on a copy of the run 5 placement.
 - ``run08_bitmap_position.rst``: bitmaps off the mouth of channel 1, and
   the macro grid's own M7 straps.
+- ``run09_first_route.rst``: global route, detailed route and the first
+  sign-off run.
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6.

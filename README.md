@@ -14,36 +14,52 @@ fakeregfile_128x64 bitmaps, destages the oldest sealed epoch to the back end,
 and carries a 576-bit host-DMA bus from west to east through two register
 stages. It is closed on ASAP7 at 800 MHz as one flat block.
 
-![Placed layout](doc/figures/placement.png)
+![Placed layout of run 8](doc/figures/placement.png)
 
 ## Targets and results
 
-The targets are the specification's. Each figure names the run that made it;
-runs are listed in `runs/runs.rst`.
+The targets are the specification's. Each figure names the run that made it.
+Runs are listed in `runs/runs.rst`, bench figures come from the testbench's
+`workload` run, and every figure below was made from the RTL of commit
+1fa10c7. The timing figures are the flow's own estimates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.25 ns | WNS +98.6 ps after detailed placement | placement run 4 |
-| Hold at FF, 8 ps | 0 ps | not yet measured (no clock tree) | -- |
-| Lookup latency | at most 7 cycles | 5 | bench `workload` |
-| Pass-through latency | exactly 2 cycles | 2 in every run | bench, all runs |
-| Lookup rate (lookups + write-backs per cycle) | at least 99% | 100% | bench `workload` |
-| Destages in flight | ORDER_DEPTH | 80 of 80 | bench `workload` |
-| Outline | 1.25:1 at 52% starting utilization | 162.5 x 130.1 um, 51.96% | placement run 4 |
-| SLVT share of instances | at most 32% | 7.5% | placement run 4 |
-| Signal layers | M1 to M7 | M2 to M7 by setting, held by `make check-floorplan` | placement run 4 |
-| Static IR drop | at most 3% | not yet measured | -- |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.25 ns | WNS +107.2 ps after detailed placement; +2.8 ps after repair at global route | runs 8 and 9 |
+| Hold at FF, 8 ps | 0 ps | -3.0 ps after the clock tree, flow estimate | run 9 |
+| Port registers near the mean clock arrival | 5% of the period | hw and hr 66 ps off the mean against 62.5 ps | run 9, `make clock-report` |
+| Lookup latency | at most 7 cycles | 5 | bench |
+| Pass-through latency | exactly 2 cycles | 2 in every run | bench |
+| Lookup rate (lookups + write-backs per cycle) | at least 99% | 100% | bench |
+| Destages in flight | ORDER_DEPTH | 80 of 80 | bench |
+| Outline | 1.25:1 at 52% starting utilization | 162.65 x 130.14 um, 52.00% | run 8, `make check-floorplan` |
+| SLVT share of instances | at most 32% | 7.3% | run 8 |
+| Signal layers | M1 to M7 | M2 to M7 by setting; global route used M2 to M7 | runs 8 and 9 |
+| Static IR drop | at most 3% | not measured | -- |
 | Withdrawn fakeram_256x128 | none | none in the platform copy, netlist or placed database | `make check-withdrawn` |
-| Size | about 50,000 cells | 26,391 cells at synthesis (ORDER_DEPTH 80) | synthesis of run 4 |
+| Size | about 50,000 cells | 26,525 cells at synthesis with ORDER_DEPTH 80 | `runs/synthesis_sizing.rst` |
 
 ## State
 
-The block is not signed off. Closed so far: the specification, the protocol
-models, the RTL at full size, the testbench and its function checks, the
-constraints, and placement at the slow corner. Open: clock tree, routing, GDS,
-and the full sign-off run. The design is about half the planned size with
-ORDER_DEPTH at its largest legal value, 80, and no logic has been added to
-reach a size.
+The block is not signed off. The full sign-off run has not been made on a
+routed database, so every layout, deck and timing check of `signoff` is
+still open.
+
+Closed: the specification and review table, the two protocol models, the RTL
+at full size, the testbench (12 runs, lines and branches covered in full, 29
+of 30 and 19 of 20 mutants caught), the constraints by mode, synthesis,
+floorplan, placement, scan chains (16, flushed by `make scan-shift`), the
+clock tree and global route without overflow. RTL freeze is declared at
+commit 1fa10c7; later RTL changes need a reason from a report, a review or a
+failing test.
+
+Open: detailed routing (the first attempt left 14,686 violations after its
+first pass and was stopped, `runs/run09_first_route.rst`), GDS, the static
+IR drop, the port-register skew of hw and hr, hand-off views, and the full
+sign-off run. The design is about half the planned size with ORDER_DEPTH at
+its largest legal value, 80, and no logic has been added to reach a size.
+The block is one flat level, so flat timing across a hierarchy does not
+apply.
 
 ## Use
 
@@ -55,9 +71,11 @@ Icarus Verilog, KLayout and tclsh, and rumur for the protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function checks on the RTL, the flow through global placement with its checks, the early sign-off and the floorplan check |
-| `make place` | Synthesis, floorplan and placement, each stage redone when its inputs' content changes |
+| `make place`, `make cts`, `make route` | Synthesis, floorplan, placement, clock tree and routing, each stage redone when its inputs' content changes |
+| `make signoff` | Rebuilds the block to GDS and runs `signoff` with the project's own scripts; takes hours, outside CI |
+| `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC for the controller's top level |
 | `make model` | The two Murphi models (outside CI) |
-| `make check-withdrawn`, `make check-floorplan` | Own checks of the memory change and of the floorplan targets |
+| `make check-withdrawn`, `make check-floorplan`, `make scan-shift`, `make reset-x`, `make clock-report` | The project's own checks: memory change, floorplan targets, scan chains, four-state reset, clock skew and insertion |
 
 ## Contents
 
