@@ -302,15 +302,20 @@ handoff: $(STAMP_DIR)/finish.done
 SIGNOFF_ARGS   ?= --record
 
 # Every check runs even when one before it fails, and the target fails if
-# any did.
+# any did. The sign-off command has a line of its own, so that make -n
+# prints it instead of running it.
+SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
+
 .PHONY: signoff
 signoff: $(STAMP_DIR)/finish.done
-	@failed=""; \
-	signoff run signoff/snapshot_engine.toml -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for check in check-withdrawn check-floorplan scan-shift reset-x clock-report; do \
-	    $(MAKE) --no-print-directory $$check NETLIST_ODB=$(FINAL_DIR)/6_final.odb || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/snapshot_engine.toml -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-withdrawn || echo check-withdrawn >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-shift NETLIST_ODB=$(FINAL_DIR)/6_final.odb || echo scan-shift >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory reset-x NETLIST_ODB=$(FINAL_DIR)/6_final.odb || echo reset-x >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory clock-report || echo clock-report >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # ============================================================================
 # Checks

@@ -33,7 +33,7 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
 7    run 5 copy, clock tree trial  clock tree      +6.7       0           +1.7  --        --   21,168
 8    run 6, bitmaps moved, macro   detailed place  +107.2     0           --    6.1%      --   21,168
      grid with M7
-9    run 8 bitmaps, stitch and     routed          --         --          --    0         --   21,168
+9    run 8 bitmaps, stitch and     global route    +2.8       0           +5.0  4.75%     --   21,167
      grid fixes, no macro M7
 ===  ============================  ==============  =========  ==========  ====  ========  ===  ==========
 

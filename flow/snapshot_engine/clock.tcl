@@ -1,6 +1,6 @@
 # ============================================================================
 # clock.tcl
-# Clock wires and memory clock pins before the tree
+# Clock nets prepared for the tree builder
 # ============================================================================
 
 # The platform estimates clock wires at the M2 to M7 average. The tree is
@@ -33,7 +33,6 @@ if {[llength $::memory_clock_pins] != 12} {
     error "clock: [llength $::memory_clock_pins] memory clock pins found, expected 12"
 }
 puts "clock: [llength $::memory_clock_pins] memory clock pins taken off the tree"
-
 
 # ----------------------------------------------------------------------------
 # AXI clock out of the build

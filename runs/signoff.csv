@@ -1,0 +1,12 @@
+name,figure,value
+snapshot_engine,bench_destages_in_flight,80
+snapshot_engine,bench_lookup_latency_cycles,5
+snapshot_engine,bench_lookup_rate_pct,99.99
+snapshot_engine,bench_order_entries,80
+snapshot_engine,bench_passthrough_cycles,2
+snapshot_engine,cell_area_um2,5865.13
+snapshot_engine,core_area_um2,21167
+snapshot_engine,destage_occupancy,0
+snapshot_engine,die_area_um2,22450.5
+snapshot_engine,synth_cells,26515
+snapshot_engine,wire_length_um,0

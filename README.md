@@ -26,11 +26,11 @@ Runs are listed in `runs/runs.rst`, bench figures come from the testbench's
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps | 1.25 ns | WNS +107.2 ps after detailed placement; +2.8 ps after repair at global route | runs 8 and 9 |
-| Hold at FF, 8 ps | 0 ps | -3.0 ps after the clock tree, flow estimate | run 9 |
-| Port registers near the mean clock arrival | 5% of the period | hw and hr 66 ps off the mean against 62.5 ps | run 9, `make clock-report` |
+| Hold at FF, 8 ps | 0 ps | -3.0 ps after the clock tree; +5.0 ps after repair at global route, flow estimate | run 9 |
+| Port registers near the mean clock arrival | 5% of the period | hw and hr 66 ps, dma_out 74 ps off the mean against 62.5 ps | run 9, `make clock-report` |
 | Lookup latency | at most 7 cycles | 5 | bench |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench |
-| Lookup rate (lookups + write-backs per cycle) | at least 99% | 100% | bench |
+| Lookup rate (lookups + write-backs per cycle) | at least 99% | 99.99% | bench, sign-off run 9 |
 | Destages in flight | ORDER_DEPTH | 80 of 80 | bench |
 | Outline | 1.25:1 at 52% starting utilization | 162.65 x 130.14 um, 52.00% | run 8, `make check-floorplan` |
 | SLVT share of instances | at most 32% | 7.3% | run 8 |
@@ -41,9 +41,15 @@ Runs are listed in `runs/runs.rst`, bench figures come from the testbench's
 
 ## State
 
-The block is not signed off. The full sign-off run has not been made on a
-routed database, so every layout, deck and timing check of `signoff` is
-still open.
+The block is not signed off. The first full `signoff` run (run 9, on the
+globally routed database streamed to GDS, because detailed routing did not
+finish) gave SIGNOFF FAIL. It passed lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, crossings, placement, macros, grid, drc and
+goals. Routing and lvs failed on the nets that have no detailed wires, and
+structure on unread inputs and constant outputs that the configuration now
+lists with their reasons (structure passes on the same database since).
+Every timing check, power and ir could not run, because extraction found no
+routed net. Each miss stands in `signoff/pending` with its figure.
 
 Closed: the specification and review table, the two protocol models, the RTL
 at full size, the testbench (12 runs, lines and branches covered in full, 29
