@@ -21,7 +21,10 @@ stages. It is closed on ASAP7 at 800 MHz as one flat block.
 The targets are the specification's. Each figure names the run that made it.
 Runs are listed in `runs/runs.rst`, bench figures come from the testbench's
 `workload` run, and every figure below was made from the RTL of commit
-1fa10c7. The timing figures are the flow's own estimates, not sign-off's.
+1fa10c7. Run 8 was placed from the flow files of commit 74543e6 and run 9
+from those of commit 305a5ac, except that its database predates the M7
+straps over the macros in `flow/snapshot_engine/pdn.tcl`. The timing figures
+are the flow's own estimates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,8 +64,9 @@ failing test.
 
 Open: detailed routing (the first attempt left 14,686 violations after its
 first pass and was stopped, `runs/run09_first_route.rst`), GDS, the static
-IR drop, the port-register skew of hw and hr, hand-off views, and the full
-sign-off run. The design is about half the planned size with ORDER_DEPTH at
+IR drop, the port-register skew of hw, hr and dma_out, the ECO stage and
+hand-off views (scripted, not run), and a sign-off run on a routed
+database. The design is about half the planned size with ORDER_DEPTH at
 its largest legal value, 80, and no logic has been added to reach a size.
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
