@@ -188,16 +188,60 @@ foreach {label values} [list "all registers" $all_values \
 # ----------------------------------------------------------------------------
 
 # A port register must lie within max(5% of its clock period, 30 ps) of the
-# mean arrival at all registers of its clock.
+# mean arrival at all registers of its clock. The port registers of an
+# interface are the registers that its input ports reach, or that reach
+# its output ports, through logic only.
 set interfaces {
-    hw        clk      {^u_intake_arbiter\.u_hw_skid\.}
-    hr        clk      {^u_intake_arbiter\.u_hr_skid\.}
-    cpl       clk      {^u_intake_arbiter\.u_cpl_skid\.}
-    rsp       clk      {^u_response_queue\.out_}
-    dst       clk      {^u_command_queue\.out_}
-    dma_in    clk      {^u_passthrough\.stage1_}
-    dma_out   clk      {^u_passthrough\.(stage2|out)_}
-    axil      axi_clk  {^u_axil_registers\.}
+    hw        clk      {^hw_}
+    hr        clk      {^hr_}
+    cpl       clk      {^cpl_}
+    rsp       clk      {^rsp_}
+    dst       clk      {^dst_}
+    dma_in    clk      {^dma_in_}
+    dma_out   clk      {^dma_out_}
+    axil      axi_clk  {^axil_}
+}
+
+proc port_registers {block pattern} {
+    set found [dict create]
+    foreach direction {INPUT OUTPUT} {
+        set queue {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getIoType] eq $direction && [regexp $pattern [$bterm getName]]} {
+                lappend queue [$bterm getNet]
+            }
+        }
+        set seen [dict create]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                set forward [expr {$direction eq "INPUT"}]
+                if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                    continue
+                }
+                if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward ? [$other isOutputSignal] : ([$other isInputSignal]
+                                                              && [$other getSigType] eq "SIGNAL")} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
 }
 
 puts $report ""
@@ -207,16 +251,17 @@ set failures 0
 foreach {interface domain pattern} $interfaces {
     set domain_mean [lindex [summary [dict get $by_domain $domain]] 2]
     set window [expr {max(0.05 * [get_property [get_clocks $domain] period], 30.0)}]
+    set members [port_registers $block $pattern]
     set values {}
     foreach sink $registers {
         lassign $sink inst pin sink_domain
-        if {$sink_domain eq $domain && [regexp $pattern [$inst getName]]} {
+        if {$sink_domain eq $domain && [dict exists $members [$inst getName]]} {
             lappend values [dict get $latency [$inst getName]]
         }
     }
     lassign [summary $values] count low mean high spread
     if {$count == 0} {
-        puts $report [format "%-9s %-8s %6d  FAIL no register matches %s" $interface $domain 0 $pattern]
+        puts $report [format "%-9s %-8s %6d  FAIL no register on ports %s" $interface $domain 0 $pattern]
         incr failures
         continue
     }

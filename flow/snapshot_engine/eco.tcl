@@ -52,7 +52,24 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that only those move and the wires of the
+# rest stay.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name]
+        && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place"
 
 # Nets whose pins were added, resized or moved lose their wires, so the
 # detailed router takes them up again from the new guides.

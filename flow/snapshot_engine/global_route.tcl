@@ -1,6 +1,6 @@
 # ============================================================================
 # global_route.tcl
-# Global routing layer adjustments
+# Global routing layer adjustments and the cells that repair may use
 # ============================================================================
 
 # The platform derates every layer by 0.25. At that derate 52 overflowed
@@ -11,3 +11,30 @@
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# ----------------------------------------------------------------------------
+# Delay cells for hold repair
+# ----------------------------------------------------------------------------
+
+# The stage bars DONT_USE_CELLS again after routing, which holds the HB
+# delay cells that post_cts.tcl freed, and hold repair on the scan paths
+# then stood at -41.7 ps for over 20 minutes with buffers alone (run 10).
+# The list is given here with every xp cell named except the HB cells.
+set barred {}
+foreach pattern $::env(DONT_USE_CELLS) {
+    if {$pattern ne "*xp*_ASAP7*"} {
+        lappend barred $pattern
+        continue
+    }
+    foreach cell [get_lib_cells $pattern] {
+        set name [get_name $cell]
+        if {![string match HB* $name]} {
+            lappend barred $name
+        }
+    }
+}
+if {[llength $barred] <= [llength $::env(DONT_USE_CELLS)]} {
+    error "global_route: no xp cell found to bar"
+}
+set ::env(DONT_USE_CELLS) [lsort -unique $barred]
+puts "global_route: [llength $::env(DONT_USE_CELLS)] cell patterns barred, HB delay cells free"

@@ -84,6 +84,91 @@ foreach entry $::memory_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Ordering table gates onto local buffers
+# ----------------------------------------------------------------------------
+
+# The table's 160 entry gates get no tree (clock.tcl), and each one's 14 or
+# 26 flops lie up to 60 um from it. Driven directly, 3,201 of those clock
+# pins had a slew over the 60 ps that sign-off allows at the typical corner,
+# up to 197 ps (run 10, placement parasitics). Each gate's flops are split
+# into groups of at most ten within 30 um (half perimeter), by halving
+# along the longer side, and a group gets a buffer of its own at its centre,
+# so that the buffers stand among the flops and not at the table's centre
+# as the tree builder put them (run 7).
+set group_buffer   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_size     10
+set group_span     [expr {30.0 * [$block getDbUnitsPerMicron]}]
+
+# sinks: {iterm x y} each; returns a list of such lists
+proc split_sinks {sinks size span} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                   [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+set group_count 0
+set table_gates 0
+foreach inst [$block getInsts] {
+    if {![string match u_ordering_table.* [$inst getName]]
+        || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr table_gates
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {[llength $sinks] == 0} {
+        error "post_cts: [$inst getName] drives no flop"
+    }
+    set groups [split_sinks $sinks $group_size $group_span]
+    if {[llength $groups] == 1} {
+        continue
+    }
+    foreach group $groups {
+        set net    [odb::dbNet_create $block "table_clock_net_$group_count"]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $group_buffer "table_clock_buffer_$group_count"]
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr group_count
+    }
+}
+if {$table_gates != 160} {
+    error "post_cts: $table_gates ordering table gates found, expected 160"
+}
+global_connect
+puts "post_cts: $group_count buffers under the $table_gates ordering table gates"
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 
@@ -92,6 +177,159 @@ foreach entry $::memory_clock_pins {
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Port registers against the mean clock arrival
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period
+# (62.5 ps) of the mean clock arrival at all registers of its clock, at
+# every corner. The tree balances the clock gates' inputs against the free
+# registers, so the gated 512- and 576-bit row registers come 30 to 75 ps
+# after the mean and the free registers before it. The queues' output and
+# pointer registers and part of the request skid buffers arrived 62 to 72 ps
+# before the mean at the slow corner (run 10, placement parasitics). A port
+# register more than port_early_ps before the mean at any corner gets a
+# buffer ahead of its clock pin, shared by the port registers of its leaf
+# net, and the check is repeated on the new tree: a buffer gives about
+# 22 ps at the slow corner and 12 ps at the fast one.
+set port_early_ps   42.0
+set port_buffer     BUFx2_ASAP7_75t_L
+
+# Registers reached from a data input port, or reaching an output port,
+# through logic only. The clock and the scan ports are left out: scan_en
+# is held and scan_in unclocked in the functional mode. The resets are kept,
+# as their synchronizers may count as port registers.
+proc port_registers {block} {
+    set found [dict create]
+    foreach direction {INPUT OUTPUT} {
+        set queue {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getIoType] ne $direction || $name eq "clk"
+                || [string match scan_* $name]} {
+                continue
+            }
+            lappend queue [$bterm getNet]
+        }
+        set seen [dict create]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+                continue
+            }
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                set forward [expr {$direction eq "INPUT"}]
+                if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]} {
+                    dict set found [$inst getName] 1
+                    continue
+                }
+                if {[string match ICG* [$master getName]]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward ? [$other isOutputSignal] : ([$other isInputSignal]
+                                                              && [$other getSigType] eq "SIGNAL")} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+set port_insts [port_registers $block]
+if {[llength $port_insts] < 1000} {
+    error "post_cts: only [llength $port_insts] port registers found"
+}
+set port_master [[ord::get_db] findMaster $port_buffer]
+if {$port_master eq "NULL"} {
+    error "post_cts: no cell $port_buffer"
+}
+
+# A buffer between a leaf net and some of its register clock pins, placed
+# at their centre.
+proc delay_clock_pins {block master net_name inst_names index} {
+    set old  [$block findNet $net_name]
+    set new  [odb::dbNet_create $block "port_clock_net_$index"]
+    $new setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master "port_clock_buffer_$index"]
+    set sum_x 0
+    set sum_y 0
+    foreach inst_name $inst_names {
+        set inst  [$block findInst $inst_name]
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $new
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $new
+    set count [llength $inst_names]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+}
+
+# The leaf nets are routed on M2 to M4, not on M5 as clock.tcl estimates
+# the tree, so the registers are measured with the platform's clock wire
+# estimate (51 ohm/um against 19). With the M5 estimate the same registers
+# stood 34 ps before the mean, with the platform's 72 ps (run 11 trial).
+source $::env(PLATFORM_DIR)/setRC.tcl
+set port_buffers 0
+for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] clock_name latencies means
+    if {[dict size $means] == 0} {
+        error "post_cts: no clock arrival measured for clk"
+    }
+    # early registers by leaf net
+    set early [dict create]
+    set worst 0.0
+    set worst_at ""
+    foreach inst_name $port_insts {
+        set pin [get_pins -quiet "$inst_name/CLK"]
+        if {$pin eq "" || ![dict exists $latencies $pin]} {
+            continue
+        }
+        foreach {corner seconds} [dict get $latencies $pin] {
+            set offset [expr {([dict get $means $corner] - $seconds) * 1e12}]
+            if {$offset > $worst} { set worst $offset; set worst_at "$inst_name $corner" }
+            if {$offset > $port_early_ps} {
+                set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+                dict lappend early [$net getName] $inst_name
+                break
+            }
+        }
+    }
+    puts [format "post_cts: round %d, port registers up to %.1f ps before the mean (%s), %d leaf nets to delay" \
+        $round $worst $worst_at [dict size $early]]
+    if {[dict size $early] == 0} {
+        break
+    }
+    dict for {net_name inst_names} $early {
+        delay_clock_pins $block $port_master $net_name $inst_names $port_buffers
+        incr port_buffers
+    }
+}
+if {[dict size $early] > 0} {
+    error "post_cts: port registers still more than $port_early_ps ps before the mean after six rounds"
+}
+global_connect
+puts "post_cts: $port_buffers port register clock buffers inserted"
+set_wire_rc -clock -layer M5
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
