@@ -256,7 +256,8 @@ SIGNOFF_DIR    := $(BUILD_DIR)/signoff/snapshot_engine
 eco: $(STAMP_DIR)/eco.done
 
 $(STAMP_DIR)/eco.hash: FORCE $(STAMP_DIR)/finish.done
-	$(call hash_inputs,eco,flow/snapshot_engine/eco.tcl $(STAMP_DIR)/finish.done,,ECO)
+	$(call hash_inputs,eco,flow/snapshot_engine/eco.tcl flow/snapshot_engine/eco_grid.tcl flow/snapshot_engine/eco_clock.tcl \
+	    flow/snapshot_engine/port_registers.tcl $(STAMP_DIR)/finish.done,,ECO)
 
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/finish.done
 	rm -rf $(ECO_DIR)
@@ -311,10 +312,11 @@ signoff: $(STAMP_DIR)/finish.done
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/snapshot_engine.toml -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-withdrawn || echo check-withdrawn >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_DIR)/6_final.odb || echo check-floorplan >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift NETLIST_ODB=$(FINAL_DIR)/6_final.odb || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory reset-x NETLIST_ODB=$(FINAL_DIR)/6_final.odb || echo reset-x >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory clock-report || echo clock-report >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_DIR)/6_final.odb \
+	    CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || echo clock-report >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # ============================================================================
@@ -336,9 +338,13 @@ test-check-withdrawn:
 	     echo "test-check-withdrawn: failed on the bad netlist, as it must"; \
 	 fi
 
+# The placed database by default; make signoff gives the final one, with the
+# floorplan database beside the placed one for the starting utilization.
+CHECK_ODB      ?= $(RESULTS_DIR)/3_place.odb
+
 check-floorplan: $(STAMP_DIR)/place.done
-	CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_REPORT=$(REPORTS_DIR)/check_floorplan.rpt \
-	    $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_FLOORPLAN_ODB=$(RESULTS_DIR)/2_1_floorplan.odb \
+	    CHECK_REPORT=$(REPORTS_DIR)/check_floorplan.rpt $(OPENROAD) scripts/check_floorplan.tcl
 
 # A copy of the placed database with one directory macro turned by 90
 # degrees must fail the check.

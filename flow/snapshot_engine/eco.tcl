@@ -22,11 +22,14 @@ set_propagated_clock [all_clocks]
 # Sign-off's own extraction when a run left one, else OpenRCX with the
 # platform's rules.
 set spef_dir $::env(ECO_SPEF_DIR)
-if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef_dir/$corner.spef
+set spef_files [dict create slow $spef_dir/SS.spef fast $spef_dir/FF.spef]
+if {[file exists [dict get $spef_files slow]] && [file exists [dict get $spef_files fast]]} {
+    dict for {corner spef} $spef_files {
+        read_spef -corner $corner $spef
     }
+    puts "eco: sign-off's parasitics read"
 } else {
+    puts "eco: no sign-off parasitics in $spef_dir, extracting"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
@@ -46,10 +49,17 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+source $::env(BLOCK_DIR)/eco_clock.tcl
+source $::env(BLOCK_DIR)/eco_grid.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Slew first, since sign-off found pins over the Liberty limit on routed
+# nets that the estimates before routing had kept under it. Setup is then
+# repaired with a margin for the new wires' parasitics, and hold last.
+repair_design -verbose
+repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
@@ -84,6 +94,11 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach net $::eco_changed_nets {
+    if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
     }
 }
 foreach net [dict values $touched] {
