@@ -218,7 +218,12 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash $(STAMP_DIR)/global_route.done
 # ============================================================================
 
 # A new final database makes any earlier ECO stale, so its results go.
-ECO_DIR        := $(FLOW_DIR)/results/asap7/snapshot_engine/eco
+# ECO_SCOPE = grid changes the power grid alone, under the variant name grid.
+# ECO_SCOPE = full adds the clock, slew, setup and hold repairs (variant eco),
+# which stopped in detailed routing on run 11 (runs/run12_eco.rst).
+ECO_SCOPE      ?= grid
+ECO_VARIANT    := $(if $(filter grid,$(ECO_SCOPE)),grid,eco)
+ECO_DIR        := $(FLOW_DIR)/results/asap7/snapshot_engine/$(ECO_VARIANT)
 
 .PHONY: finish gds
 finish gds: $(STAMP_DIR)/finish.done
@@ -244,6 +249,18 @@ layout-image: $(STAMP_DIR)/finish.done
 	    $(OPENROAD) flow/snapshot_engine/layout_image.tcl
 	$${PYTHON_EXE:-python3} flow/snapshot_engine/layout_image.py $(REPORTS_DIR)/layout.boxes doc/figures/layout.png 800
 
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+
+# The [power] sources of the sign-off configuration, printed for the M9
+# straps of the final database and pasted into signoff/snapshot_engine.toml
+# whenever the grid or the die changes.
+.PHONY: bump-sources
+bump-sources: $(STAMP_DIR)/finish.done
+	@BUMP_ODB=$(FINAL_DIR)/6_final.odb openroad -exit -no_splash -no_init \
+	    flow/snapshot_engine/bumps.tcl 2>&1 | grep -v '^bumps: '
+
 # ============================================================================
 # ECO
 # ============================================================================
@@ -257,19 +274,19 @@ eco: $(STAMP_DIR)/eco.done
 
 $(STAMP_DIR)/eco.hash: FORCE $(STAMP_DIR)/finish.done
 	$(call hash_inputs,eco,flow/snapshot_engine/eco.tcl flow/snapshot_engine/eco_grid.tcl flow/snapshot_engine/eco_clock.tcl \
-	    flow/snapshot_engine/port_registers.tcl $(STAMP_DIR)/finish.done,,ECO)
+	    flow/snapshot_engine/port_registers.tcl $(STAMP_DIR)/finish.done,$(ECO_SCOPE),ECO)
 
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/finish.done
 	rm -rf $(ECO_DIR)
-	$(ORFS_CORNERS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/eco.tcl \
+	$(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SCOPE=$(ECO_SCOPE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/eco.tcl \
 	    RUN_LOG_NAME_STEM=eco ECO_SOURCE_DIR=$(RESULTS_DIR) ECO_SPEF_DIR=$(SIGNOFF_DIR)/parasitics
-	$(ORFS_CORNERS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $(ECO_DIR)/6_final.gds
 	cp $< $@
 
 # The ECO's database once it exists, else the base flow's.
 FINAL_DIR       = $(if $(wildcard $(STAMP_DIR)/eco.done),$(ECO_DIR),$(RESULTS_DIR))
-FINAL_VARIANT   = $(if $(wildcard $(STAMP_DIR)/eco.done),eco,base)
+FINAL_VARIANT   = $(if $(wildcard $(STAMP_DIR)/eco.done),$(ECO_VARIANT),base)
 
 # ============================================================================
 # Hand-off views

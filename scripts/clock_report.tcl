@@ -200,6 +200,7 @@ set interfaces {
     dma_in    clk      {^dma_in_}
     dma_out   clk      {^dma_out_}
     axil      axi_clk  {^axil_}
+    scan      clk      {^scan_(in|out)}
 }
 
 proc port_registers {block pattern} {

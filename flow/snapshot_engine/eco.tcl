@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Hold and setup repair on the routed block
+# Power grid, clock, slew, setup and hold repair on the routed block
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -41,7 +41,17 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
+# With ECO_SCOPE = grid only the power grid changes, and no signal is
+# routed again.
 set block [ord::get_db_block]
+if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) eq "grid"} {
+    source $::env(BLOCK_DIR)/eco_grid.tcl
+    file mkdir $::env(RESULTS_DIR)
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+
 set locations [dict create]
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -60,8 +70,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_design -verbose
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# The detailed router stopped with DRT-1231 on the scan enable pin of a
+# flop that a new cell abutted (first ECO attempt on run 11), so new and
+# moved cells keep a site clear on each side.
+set_placement_padding -global -left 1 -right 1
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that only those move and the wires of the
@@ -101,6 +114,16 @@ foreach net $::eco_changed_nets {
         dict set touched [$net getName] $net
     }
 }
+
+# Both earlier attempts on run 11 stopped with DRT-1231 on the scan enable
+# pin of an ordering table flop that no repair had touched, padding or not.
+# The scan enable branch that reaches it is routed again as a whole.
+set stuck [$block findInst {u_ordering_table.table_entry\[34\].tag\[16\]$_DFF_P_}]
+if {$stuck ne "NULL"} {
+    set net [[$stuck findITerm SE] getNet]
+    dict set touched [$net getName] $net
+}
+
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

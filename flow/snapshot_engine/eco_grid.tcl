@@ -73,7 +73,10 @@ foreach rail {VDD VSS} {
 # ----------------------------------------------------------------------------
 
 # The full-length straps of a layer are shifted, and a copy is kept where
-# it stays inside the layer's extent and clear of the other rail.
+# it stays inside the layer's extent and clear of every existing shape of
+# the layer. The macro grid's short M8 pieces near y = 37 and 127 um have
+# via arrays of their own, and copies beside them broke the V7 and V8
+# spacing rules (grid-only ECO on run 11, 315 and 1,311 markers).
 set added [dict create VDD {M8 {} M9 {}} VSS {M8 {} M9 {}}]
 foreach layer {M8 M9} {
     lassign [dict get $grid_shift $layer] dx dy
@@ -104,7 +107,7 @@ foreach layer {M8 M9} {
             if {$n0 < $low_x || $m0 < $low_y || $n1 > $high_x || $m1 > $high_y} {
                 continue
             }
-            set others [concat [dict get $shapes $other $layer] [dict get $added $other $layer]]
+            set others [concat $all [dict get $added $other $layer]]
             if {![clear_of $new $others $rail_spacing]} {
                 continue
             }
