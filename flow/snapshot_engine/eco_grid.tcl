@@ -76,7 +76,8 @@ foreach rail {VDD VSS} {
 # it stays inside the layer's extent and clear of every existing shape of
 # the layer. The macro grid's short M8 pieces near y = 37 and 127 um have
 # via arrays of their own, and copies beside them broke the V7 and V8
-# spacing rules (grid-only ECO on run 11, 315 and 1,311 markers).
+# spacing rules (grid-only ECO on run 11, 315 and 1,311 markers), as did
+# via copies that landed on those pieces (run 13).
 set added [dict create VDD {M8 {} M9 {}} VSS {M8 {} M9 {}}]
 foreach layer {M8 M9} {
     lassign [dict get $grid_shift $layer] dx dy
@@ -127,11 +128,21 @@ foreach layer {M8 M9} {
 set vias 0
 foreach rail {VDD VSS} {
     set swire [lindex [[$block findNet $rail] getSWires] 0]
-    set metal [dict create]
-    foreach layer {M7 M8 M9} {
-        set boxes [dict get $shapes $rail $layer]
-        if {[dict exists $added $rail $layer]} {
-            lappend boxes {*}[dict get $added $rail $layer]
+    # Vias land on M8 and M9 only where a full-length strap runs, never on
+    # the macro grid's short M8 pieces, whose own vias stand close by.
+    set metal [dict create M7 [dict get $shapes $rail M7]]
+    foreach layer {M8 M9} {
+        set boxes [dict get $added $rail $layer]
+        set longest 0
+        foreach box [dict get $shapes $rail $layer] {
+            lassign $box x0 y0 x1 y1
+            set longest [expr {max($longest, max($x1 - $x0, $y1 - $y0))}]
+        }
+        foreach box [dict get $shapes $rail $layer] {
+            lassign $box x0 y0 x1 y1
+            if {max($x1 - $x0, $y1 - $y0) == $longest} {
+                lappend boxes $box
+            }
         }
         dict set metal $layer $boxes
     }
