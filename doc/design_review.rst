@@ -21,8 +21,7 @@ specification*. Later changes to the architecture get the same review.
 
 The findings are listed below. Testbench runs are named as given to
 ``+test=``, the Murphi models are run by ``make model``, and flow and
-sign-off runs are named by their record under ``runs/``. An entry marked
-planned has no run yet.
+sign-off runs are named by their record under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -62,17 +61,17 @@ planned has no run yet.
      - In ``shift`` the clock gates have their test enable at 1, OpenSTA passes no edge through them, and the flow repairs no shift hold paths that sign-off then fails.
      - Serious
      - The flow SDC leaves ``scan_en`` free. Only the sign-off modes hold it.
-     - Flow shift timing report, sign-off mode ``shift``, planned
+     - Sign-off mode ``shift`` of run 14: setup met, hold short by 0.5 ps at SS and 6.4 ps at FF on the same paths as in ``func``, listed in ``signoff/pending``
    * - R7
      - The directory macros have no upward power path, and their current runs 42 um along M5 straps, a drop of 43 to 116 mV against 21 mV.
      - Serious
      - M6 straps over the macros carry the current from the M5 macro grid to M7, and the straps are denser over the directory field.
-     - Static IR run with the stated macro power and bump pitch, planned
+     - Sign-off ``ir`` with the stated macro power and feed points at the bump pitch: 36.2 mV on VSS in run 11, within 21 mV after the grid ECO of run 14, ``runs/run12_eco.rst``
    * - R8
      - A completion selects the tag of its way from the row inside the merge loop, about 250 ps more than a host lookup, which leaves no margin.
      - Serious
      - The ordering table holds the tag of each destage and supplies it at issue.
-     - Merge-loop paths at placement and global route, ``runs/run06_setup_repair.rst`` and ``runs/run09_first_route.rst``. Sign-off slack with a completion path among the worst paths, planned
+     - Merge-loop paths at placement and global route, ``runs/run06_setup_repair.rst`` and ``runs/run09_first_route.rst``. Sign-off slack of run 14, whose five worst ``clk`` paths all start at the merge select register ``merge_from_write`` and none at a completion (the merge loop misses by 40.7 ps, ``signoff/pending``)
    * - R9
      - With the pass-through kept inside the macro band, the bus and the channel to spine nets need most of the free M6 tracks over the macros.
      - Serious
@@ -82,12 +81,12 @@ planned has no run yet.
      - An ``axi_clk_en`` that followed the divided clock would make ``axi_clk`` rise a core cycle late and use up the AXI4-Lite budget.
      - Minor
      - ``axi_clk_en`` is high in the core cycle that ends with a rising edge of ``axi_clk``.
-     - ``axil``, AXI4-Lite budgets at sign-off, planned
+     - ``axil``, and the AXI4-Lite port budgets and port skew of sign-off runs 11 and 14 (``clocks``, ``sdc``)
    * - M2
      - A generated clock defined by division assumes a 50% duty cycle, but the gate output is high for 625 ps of 2.5 ns.
      - Minor
      - ``axi_clk`` is defined with edges 1, 2 and 5 of ``clk``.
-     - Sign-off pulse-width checks, planned
+     - Pulse-width items of sign-off ``slack`` in runs 11 and 14, which pass
    * - M3
      - Scan ports had budgets in ``shift`` only, so in ``func`` their paths were unconstrained endpoints.
      - Minor
@@ -107,7 +106,7 @@ planned has no run yet.
      - Abutted stacked macros put their M4 supply rails 0.048 um apart, under the spacing of 0.072 um.
      - Minor
      - Stacked macros keep at least 0.5 um apart.
-     - Routing and DRC of the first full run, planned
+     - Sign-off ``routing`` and ``drc`` of runs 11 and 14, with no marker outside the stock rules
    * - M7
      - The platform bars SDF and ICG cells and maps flip-flops to DFFHQx4, which has no scan twin.
      - Minor
@@ -117,7 +116,7 @@ planned has no run yet.
      - The budget reading proposed to split the 3% IR limit between the block and the controller.
      - Not adopted
      - The requirements share the limit between levels of one hierarchy. The block is one flat level and holds 3%, judged from feed points at the stated bump pitch.
-     - Static IR run, planned
+     - Sign-off ``ir`` of run 14 on the block alone
    * - S1
      - Epochs sealed out of order would be destaged out of order, and older data of a block could reach the back end after newer data.
      - Serious

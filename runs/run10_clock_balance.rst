@@ -127,3 +127,31 @@ and the later passes cleared them::
 
 The routed wire length is 445,803 um with 428,225 vias; M7 carries
 5,570 um.
+
+5 Run 11: sign-off
+==================
+
+``make signoff`` on the routed block of run 11 (commit 593d0fb) ended in
+SIGNOFF FAIL. The drc, routing and lvs checks passed on their items, and
+every timing check could run. The misses are listed below.
+
+===================  ==================================================================
+Check                Miss
+===================  ==================================================================
+slack                setup -42.0 ps at SS on the merge loop (merge_from_write to
+                     format_way[13]), 71 endpoints, -0.746 ns in all; hold -6.5 ps at FF
+                     on 19 endpoints, -0.8 ps at SS on 2
+electrical           Liberty slew over 320 ps on 18 pins at SS and 12 at FF
+clocks               register clock-pin slew up to 88 ps at the typical corner on 20 pins
+                     of the axil counters and the format stage; two scan-chain ends in
+                     the write-row stage 71 ps after the mean clock arrival at SS
+ir                   VSS 36.2 mV (5.2%) at the west edge, VDD 21.0 mV (2.99%)
+===================  ==================================================================
+
+The write-row registers on the port paths are the first and last flops of
+scan chains: scan_in and scan_out have budgets in the functional mode too,
+and the port-register search in ``post_cts.tcl`` had left the scan ports
+out. The VSS bumps nearest the west edge stand 49 um from it, so the
+current of the west strip ran about 40 um along M8 pairs 21.6 um apart.
+The project's own checks passed, with an SLVT share of 6.2% of 36,562
+cells on the final database.

@@ -10,11 +10,11 @@ snapshot_engine,destage_occupancy,0
 snapshot_engine,die_area_um2,22450.5
 snapshot_engine,excepted_endpoints,12
 snapshot_engine,exceptions,4
-snapshot_engine,hold_slack_ns,-0.006532
+snapshot_engine,hold_slack_ns,-0.006385
 snapshot_engine,max_delays_ns,1.25
 snapshot_engine,period_ns,1.25
-snapshot_engine,power_mw,69.46
-snapshot_engine,setup_slack_ns,-0.041951
+snapshot_engine,power_mw,69.4476
+snapshot_engine,setup_slack_ns,-0.040729
 snapshot_engine,synth_cells,26515
 snapshot_engine,timed_endpoints,36128
 snapshot_engine,wire_length_um,444548

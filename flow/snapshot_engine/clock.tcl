@@ -51,8 +51,8 @@ delete_generated_clock [get_clocks axi_clk]
 # Each of the table's 160 entry gates clocks 14 or 26 flops spread over the
 # whole table, so the trees built below them all had their buffers at the
 # table's centre, and global routing overflowed there 14 times over. Those
-# gates drive their flops directly, and a tree is built for every other
-# clock net. The tag gates, with 26 flops each, are upsized to ICGx4, which
+# gates get no tree here; post_cts.tcl gives each group of their flops a
+# buffer of its own among them. A tree is built for every other clock net. The tag gates, with 26 flops each, are upsized to ICGx4, which
 # puts both kinds of entry flop within 25 ps of the free registers.
 set tag_gate    [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set tree_nets   [list [[[$block findBTerm clk] getNet] getName]]
