@@ -257,7 +257,7 @@ layout-image: $(STAMP_DIR)/finish.done
 # straps of the final database and pasted into signoff/snapshot_engine.toml
 # whenever the grid or the die changes.
 .PHONY: bump-sources
-bump-sources: $(STAMP_DIR)/finish.done
+bump-sources: $(STAMP_DIR)/eco.done
 	@BUMP_ODB=$(FINAL_DIR)/6_final.odb openroad -exit -no_splash -no_init \
 	    flow/snapshot_engine/bumps.tcl 2>&1 | grep -v '^bumps: '
 
@@ -297,7 +297,7 @@ FINAL_VARIANT   = $(if $(wildcard $(STAMP_DIR)/eco.done),$(ECO_VARIANT),base)
 HANDOFF_DIR    := $(BUILD_DIR)/handoff
 
 .PHONY: handoff
-handoff: $(STAMP_DIR)/finish.done
+handoff: $(STAMP_DIR)/eco.done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for corner in $(CORNERS); do \
@@ -325,7 +325,7 @@ SIGNOFF_ARGS   ?= --record
 SIGNOFF_FAILED := $(BUILD_DIR)/signoff_failed.txt
 
 .PHONY: signoff
-signoff: $(STAMP_DIR)/finish.done
+signoff: $(STAMP_DIR)/eco.done
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/snapshot_engine.toml -D variant=$(FINAL_VARIANT) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-withdrawn || echo check-withdrawn >> $(SIGNOFF_FAILED)

@@ -96,7 +96,7 @@ Icarus Verilog, KLayout and tclsh, and rumur for the protocol models.
 |---|---|
 | `make ci` | The test command: function checks on the RTL, the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make place`, `make cts`, `make route`, `make eco` | Synthesis, floorplan, placement, clock tree, routing and the routed ECO, each stage redone when its inputs' content changes |
-| `make signoff` | Rebuilds the block to GDS and runs `signoff` with the project's own scripts; takes hours, outside CI |
+| `make signoff` | Rebuilds the block to GDS and its routed ECO (`ECO_SCOPE=grid` by default), and runs `signoff` on it with the project's own scripts; takes hours, outside CI |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC for the controller's top level |
 | `make bump-sources` | Prints the sign-off configuration's supply feed points for the M9 straps of the final database |
 | `make model` | The two Murphi models (outside CI) |
