@@ -540,7 +540,9 @@ test-clock-report:
 
 CI_DIR     := $(BUILD_DIR)/ci
 SIGNOFF    := signoff run signoff/snapshot_engine.toml
-CI_STEPS   := ci-signoff test-check-withdrawn ci-flow test-ci-flow check-withdrawn \
+# The function checks need no flow result, so they run in a lane of their
+# own beside the flow (a lone | separates the lanes).
+CI_STEPS   := ci-signoff test-check-withdrawn \| ci-flow test-ci-flow check-withdrawn \
               ci-early check-floorplan test-check-floorplan
 
 .PHONY: ci ci-signoff ci-early

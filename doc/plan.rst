@@ -15,7 +15,10 @@ storage array controller and orders its destages by snapshot epoch. The
 controller holds two engines, one for each DDR5-6400 write-cache channel, and
 each runs on the clock of its channel controller at a ratio of 1:4 (800 MHz).
 The block ``snapshot_engine`` is closed on ASAP7 as one flat level of about
-50,000 standard cells and ten SRAM macros.
+27,000 standard cells at synthesis and ten SRAM macros. The requirements
+estimated about 50,000 cells, and the first synthesis gave 26,515 at the
+largest legal ORDER_DEPTH, so the planned size is corrected to the measured
+one (section 9). The planned 50,000 cells stand in the limits as a ceiling.
 
 The cache holds 4,096 slots of 256 KiB, and the directory holds one entry per
 slot in 256 sets of 16 ways, in eight fakeram_256x64 macros read together.
@@ -173,7 +176,10 @@ When the later lookup merges, the first two rows are in the write-back row
 register and the write register. The third has left the write register by then
 and is forwarded at the read stage into the read row. The merge stage chooses
 among three rows with selects computed a cycle ahead, and a lookup to a set
-that is still being updated needs no stall.
+that is still being updated needs no stall. The three one-hot selects are
+registered once for each of the 16 ways, and each copy drives the 32 bits of
+its own way only. A single set of select registers drove the 512-bit row
+through two buffer levels, 240 ps before the first compare (sign-off run 14).
 
 The loop runs through sixteen 26-bit tag compares, the epoch ages of the 16
 ways, the newest-entry and way priorities and the row merge. It holds no
@@ -301,10 +307,15 @@ needs 13,430 um2. At 52% the core is 13,430 / 0.52 = 25,800 um2, which at
 1.25:1 is (25,800 x 1.25)^0.5 = 180 um wide and 144 um high. A cell area from
 7,000 to 8,000 um2 keeps the core between 178 by 142 um and 185 by 148 um. The
 cells fill 7,250 / (25,800 - 6,180) = 37% of the area outside the macros,
-which leaves room for the clock tree, repair and hold buffers. The floorplan
-script derives the size from the synthesized area in the same way. With the
-synthesized design (section 9) the cells take 4,825 um2 after the scan swap,
-so the core is (4,825 + 6,180) / 0.52 = 21,170 um2, or 162.6 by 130.1 um.
+which leaves room for the clock tree, repair and hold buffers. The
+synthesized design (section 9) is smaller than that estimate. Its cells take
+4,825 um2 after the scan swap, so the core is (4,825 + 6,180) / 0.52 =
+21,170 um2, or 162.648 by 130.140 um in whole sites and rows, in a die of
+166.968 by 134.460 um (22,450.5 um2) with 2.16 um on each side. This outline
+was frozen with the RTL and is held by the floorplan script from then on. A
+later netlist that a report called for is placed in the same outline, and its
+own starting utilization is reported (51.98% with the per-way row selects of
+section 3.4).
 
 6.2 Arrangement
 ---------------
@@ -489,7 +500,11 @@ cells. ORDER_DEPTH is therefore set to 80, the largest legal value, which
 gives 26,525 cells with 8,139 flip-flops and brings the block nearest the
 planned size. The rest of the difference is not made up, because no logic is
 added to reach a size. The estimate of 50,000 cells assumed about 5.9 cells
-per flip-flop, where ASAP7 synthesis gives 3.3 for this design.
+per flip-flop, where ASAP7 synthesis gives 3.3 for this design. The planned
+size is therefore corrected to the measured one, about 27,000 cells at
+synthesis, and 50,000 cells remain in the limits as a ceiling. The per-way
+row selects (section 3.4) brought synthesis to 26,465 cells with 8,184
+flip-flops.
 
 10 Verification
 ===============

@@ -77,6 +77,14 @@ export GPL_ROUTABILITY_DRIVEN   = 1
 export ENABLE_DPO               = 0
 export PLACE_DENSITY            = 0.60
 export TNS_END_PERCENT          = 100
+
+# Repair aims past the limits by what routing and extraction added on run
+# 11: the merge loop read +2.1 ps at global route and -40.7 ps at sign-off,
+# and routed slews reached 362 ps where the estimate had held them under
+# the Liberty limit of 320 ps (13% more).
+export SETUP_SLACK_MARGIN       = 45
+export SLEW_MARGIN              = 20
+export CAP_MARGIN               = 20
 export SKIP_REPORT_METRICS      = 1
 
 # ============================================================================

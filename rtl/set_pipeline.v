@@ -92,9 +92,9 @@ module set_pipeline (
   reg  [15:0]  merge_way;
   reg  [1:0]   merge_epoch;
   reg  [6:0]   merge_index;
-  reg          merge_from_merged;
-  reg          merge_from_write;
-  reg          merge_from_read;
+  wire [15:0]  merge_from_merged;
+  wire [15:0]  merge_from_write;
+  wire [15:0]  merge_from_read;
   reg  [511:0] row_read;
 
   reg          format_valid;
@@ -139,17 +139,39 @@ module set_pipeline (
     if (reset) begin
       read_valid <= 1'b0;
       merge_valid <= 1'b0;
-      merge_from_merged <= 1'b0;
-      merge_from_write <= 1'b0;
-      merge_from_read <= 1'b0;
     end else begin
       read_valid <= issue_valid;
       merge_valid <= read_valid;
-      merge_from_merged <= bypass_merged;
-      merge_from_write <= bypass_write;
-      merge_from_read <= ~bypass_merged & ~bypass_write;
     end
   end
+
+  // Row selects, one copy for each way
+  // Each copy drives the 32 bits of its own way only, so that no select
+  // reaches across the directory field through a buffer tree. The copies
+  // are kept, since synthesis would merge equal registers back into one.
+  generate
+    for (way = 0; way < 16; way = way + 1) begin : select
+      (* keep *) reg from_merged;
+      (* keep *) reg from_write;
+      (* keep *) reg from_read;
+
+      (* keep *) always @(posedge clk) begin
+        if (reset) begin
+          from_merged <= 1'b0;
+          from_write <= 1'b0;
+          from_read <= 1'b0;
+        end else begin
+          from_merged <= bypass_merged;
+          from_write <= bypass_write;
+          from_read <= ~bypass_merged & ~bypass_write;
+        end
+      end
+
+      assign merge_from_merged[way] = from_merged;
+      assign merge_from_write[way] = from_write;
+      assign merge_from_read[way] = from_read;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     read_kind <= issue_kind;
@@ -186,9 +208,15 @@ module set_pipeline (
   // --------------------------------------------------------------------------
 
   // Row selection
-  wire [511:0] row_in = (row_merged & {512{merge_from_merged}})
-                      | (row_write & {512{merge_from_write}})
-                      | (row_read & {512{merge_from_read}});
+  wire [511:0] row_in;
+
+  generate
+    for (way = 0; way < 16; way = way + 1) begin : choose
+      assign row_in[32*way +: 32] = (row_merged[32*way +: 32] & {32{merge_from_merged[way]}})
+                                  | (row_write[32*way +: 32] & {32{merge_from_write[way]}})
+                                  | (row_read[32*way +: 32] & {32{merge_from_read[way]}});
+    end
+  endgenerate
 
   // Epochs by age, newest first
   wire [1:0] epoch_age0 = current_epoch;

@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Runs in openroad on CHECK_ODB, with the floorplan database beside it for
-# the starting utilization. Writes CHECK_REPORT and exits 1 on any fault.
+# the outline and the starting utilization. Writes CHECK_REPORT and exits 1
+# on any fault.
 
 set placed_odb  $::env(CHECK_ODB)
 set report_file $::env(CHECK_REPORT)
@@ -19,10 +20,11 @@ set config_file [file join [file dirname [info script]] .. flow config.mk]
 # Targets and tolerances
 # ----------------------------------------------------------------------------
 
-# The core is rounded to whole rows and sites and the floorplan step resizes
-# a few cells, so the starting utilization may stray by one point.
-set utilization_target     52.0
-set utilization_tolerance  1.0
+# The outline was frozen with the RTL at 52.00% starting utilization. A
+# later netlist keeps the outline, so its own starting utilization is
+# reported and not judged.
+set frozen_core            {162.648 130.140}
+set utilization_frozen     52.00
 set aspect_target          1.25
 set aspect_tolerance       0.01
 set macro_spacing          0.5
@@ -101,10 +103,14 @@ if {![file exists $floorplan_odb]} {
     set utilization [expr {100.0 * $area / ($width * $height)}]
     set aspect [expr {$width / $height}]
     set faults {}
-    if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-        lappend faults [format "%.2f %% against %.1f +- %.1f" $utilization $utilization_target $utilization_tolerance]
+    lassign $frozen_core frozen_width frozen_height
+    if {abs($width - $frozen_width) > 0.001 || abs($height - $frozen_height) > 0.001} {
+        lappend faults [format "core %.3f x %.3f um against the frozen %.3f x %.3f um" \
+            $width $height $frozen_width $frozen_height]
     }
-    verdict "starting utilization" $faults [format "(%.2f %%)" $utilization]
+    verdict "outline" $faults [format "(core %.3f x %.3f um)" $width $height]
+    puts $report [format "INFO starting utilization %.2f %% (%.2f %% at the freeze)" \
+        $utilization $utilization_frozen]
     set faults {}
     if {abs($aspect - $aspect_target) > $aspect_tolerance} {
         lappend faults [format "%.3f against %.2f" $aspect $aspect_target]

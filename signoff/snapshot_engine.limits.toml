@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
@@ -93,3 +93,8 @@ max = 2
 figure = "destage_occupancy"
 value = "bench_destages_in_flight - bench_order_entries"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 22440.0
+max = 22451.0

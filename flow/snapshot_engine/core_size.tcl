@@ -1,21 +1,22 @@
 # ============================================================================
 # core_size.tcl
-# Core and die size from the synthesized area
+# Frozen core and die outline, and its utilization
 # ============================================================================
 
-# Starting utilization counts standard cells and macros over the core. The
-# flops are counted at their scan size, because scan_swap.tcl swaps them
-# right after this step, before any cell is placed:
+# The outline was derived from the first synthesis at the RTL freeze and is
+# held from then on, so that a later netlist is placed in the same die:
 #
 #   core area   = (cell area + macro area) / utilization
 #   core width  = sqrt(core area x aspect),  core height = width / aspect
 #
-# The height is rounded to whole rows and the width to whole sites.
+# with the height rounded to whole rows and the width to whole sites. The
+# starting utilization of the current netlist in that outline is reported.
+# Flops count at their scan size, because scan_swap.tcl swaps them right
+# after this step, before any cell is placed.
 
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set aspect      $::env(CORE_ASPECT_TARGET)
 set spacing     $::env(CORE_DIE_SPACING)
 
 # ----------------------------------------------------------------------------
@@ -48,13 +49,10 @@ set cell_area [expr {$cell_area + $scan_extra}]
 # Core outline
 # ----------------------------------------------------------------------------
 
-set site_width  0.054
-set row_height  0.270
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
+# Frozen at 26,525 cells, 4,825 um2 of cells at scan size and 6,180 um2 of
+# macros: 3,012 sites by 482 rows.
+set core_width  162.648
+set core_height 130.140
 set die_width   [expr {$core_width + 2 * $spacing}]
 set die_height  [expr {$core_height + 2 * $spacing}]
 
@@ -70,7 +68,7 @@ set report [open $::env(REPORTS_DIR)/core_size.rpt w]
 puts $report [format "%-28s %10.1f um2" "cell area, scan size"  $cell_area]
 puts $report [format "%-28s %10.1f um2 (%d flops)" "of which scan swap" $scan_extra $flop_count]
 puts $report [format "%-28s %10.1f um2" "macro area"             $macro_area]
-puts $report [format "%-28s %10.1f %%"  "target utilization"     [expr {$utilization * 100}]]
+puts $report [format "%-28s %10.1f %%"  "utilization at the freeze" [expr {$utilization * 100}]]
 puts $report [format "%-28s %10.1f um2" "core area"              [expr {$core_width * $core_height}]]
 puts $report [format "%-28s %10.3f um"  "core width"             $core_width]
 puts $report [format "%-28s %10.3f um"  "core height"            $core_height]
