@@ -591,3 +591,43 @@ level. Each project check must be seen to fail once on a bad input kept in
 ``tests/cases/``. The sizes and times in sections 6 to 8 are estimates made
 before the first synthesis, and measured figures are kept in the run records
 under ``runs/``.
+
+10.1 Surviving mutants
+----------------------
+
+The default draw of the sign-off command leaves two mutants that no run
+catches, one in each group. Both change no output under any inputs, for the
+reasons given below. The command's own proof cuts the SRAM macros out and
+takes their read data as free inputs, so it cannot settle either one. The
+reasoning was written by hand and has not been checked by a formal tool.
+Each mutant was also run in step with the unmutated design through the
+twelve runs, with every output port compared in every cycle, and no
+difference was seen.
+
+======  ==================================  ====================================================
+Draw    Place                               Change
+======  ==================================  ====================================================
+all     ``set_pipeline``, ``way_dirty[5]``  Bit 0 of the state compare stuck at 0, so the flag
+                                            becomes ``state[1]`` in place of ``state == 2``
+control ``epoch_bitmap``, read enable of    ``~read_epoch[1]`` stuck at 1, so macro 0 also
+        ``u_sram0``                         reads while the scanner reads epoch 2 or 3
+======  ==================================  ====================================================
+
+The state compare differs only for state 3, which is never written. After a
+core reset the sweep writes a row of free ways to every set, and nothing is
+issued until it ends. From then on the macros are written only from the
+write register, which is loaded from the write-back row register, which is
+loaded from the merge output. Each way of the merge output is a new entry
+(dirty), a completed entry (clean or free) or the way of the selected row
+unchanged, and the selected row is exactly one of the read row, the write
+register and the write-back row, each written by an earlier lookup or read
+from the macros. By induction no row in the merge stage holds state 3. While
+no lookup is in the merge stage, the flag reaches only format-stage
+registers, and every output that they drive is qualified by the format
+stage's valid bit.
+
+The extra read of bitmap macro 0 leaves its contents as they were and loads
+only its read data register. The scanner takes read data only in the cycle
+after its own read, and the read data select is the epoch's bit 1 of that
+same read, so it always names the macro that was read. The extra read costs
+power only.

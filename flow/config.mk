@@ -72,6 +72,11 @@ export POST_RESIZE_TCL          = $(BLOCK_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 
+# With the per-way row selects the placer diverged at iteration 1,170 with
+# the stock step bound of 1.05 (GPL-0307, overflow rising from its minimum
+# in one region), and the tool asks for a smaller bound.
+export MAX_PLACE_STEP_COEF      = 1.03
+
 # improve_placement ignores placement regions and moved pass-through flops
 # out of their columns, so detailed placement stops at legalization.
 export ENABLE_DPO               = 0
@@ -101,11 +106,18 @@ export PRE_CTS_TCL              = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL             = $(BLOCK_DIR)/post_cts.tcl
 export FLOW_SDC                 = $(PROJECT_ROOT)/constraints/snapshot_engine.sdc
 export CTS_BUF_LIST             = BUFx12f_ASAP7_75t_L
+
+# The tree builder chooses its own leaf clusters (30 registers within 50 um
+# on run 11). Fixed clusters of 30 or 20 within 30 um left a few registers
+# directly on branch nets, at 85 to 169 ps of slew, and more leaves wider
+# than 35 um (trials on the run 11 placement), so none are given.
 export SKIP_CTS_REPAIR_TIMING   = 1
 
-# Hold is repaired to 5 ps over the SDC's 8 ps uncertainty at the fast
-# corner, for the difference between the flow's parasitics and sign-off's.
-export HOLD_SLACK_MARGIN        = 5
+# Hold is repaired 16 ps past the SDC's 8 ps uncertainty. On run 11 the
+# flow's estimate of the skew between the gated and the free branches was
+# up to 15.8 ps smaller than sign-off's extraction at the fast corner
+# (runs/run15_correlation.rst), and the data paths agreed within 2 ps.
+export HOLD_SLACK_MARGIN        = 16
 
 # ============================================================================
 # Global route

@@ -12,8 +12,8 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 
 # The tree builder gives the memories a tree of their own, clocked well
-# ahead of the registers. Their clock pins are taken off the clock net here
-# and hung on the register tree in post_cts.tcl.
+# ahead of the registers. Their clock pins are taken off the clock net here,
+# and post_cts.tcl gives each a buffer of its own on the register tree.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
@@ -51,9 +51,10 @@ delete_generated_clock [get_clocks axi_clk]
 # Each of the table's 160 entry gates clocks 14 or 26 flops spread over the
 # whole table, so the trees built below them all had their buffers at the
 # table's centre, and global routing overflowed there 14 times over. Those
-# gates get no tree here; post_cts.tcl gives each group of their flops a
-# buffer of its own among them. A tree is built for every other clock net. The tag gates, with 26 flops each, are upsized to ICGx4, which
-# puts both kinds of entry flop within 25 ps of the free registers.
+# gates get no tree here, and post_cts.tcl gives each group of their flops
+# a buffer of its own among them. A tree is built for every other clock
+# net. The tag gates, with 26 flops each, are upsized to ICGx4, which puts
+# both kinds of entry flop within 25 ps of the free registers.
 set tag_gate    [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set tree_nets   [list [[[$block findBTerm clk] getNet] getName]]
 set direct      0
@@ -70,6 +71,12 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+
+# The tree builder puts a chain of delay buffers between the clk pin and
+# the register tree (CTS-0033) to match the clock gates and the trees below
+# them. Run 11 had four, about 55 ps at the typical corner (run 14
+# parasitics). They also carry the clock from the pin at the north-east
+# corner to the core centre, so they are kept.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
 puts "clock: trees for [llength $tree_nets] nets, $direct ordering table gates drive their flops directly"

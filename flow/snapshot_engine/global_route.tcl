@@ -3,6 +3,15 @@
 # Global routing layer adjustments and the cells that repair may use
 # ============================================================================
 
+# Layer capacitance fitted to run 11's routed nets, for the estimate that
+# repair reads after global routing.
+source $::env(BLOCK_DIR)/parasitics.tcl
+
+# Sign-off times the enable of every clock gate. OpenSTA leaves those checks
+# off by default, and on run 11 the gate of the command queue's entry 5 missed
+# by 8.0 ps at SS on its dst_ready path with no repair having seen it.
+sta::set_gated_clk_checks_enabled 1
+
 # The platform derates every layer by 0.25. At that derate 52 overflowed
 # edges were left after 15 extra passes, all at the south mouth of
 # channel 1, where bitmap B1 ends 2.3 um below the directory band. M4 to M7

@@ -41,26 +41,40 @@ if {[llength $leaves] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Memory clock pins onto the nearest leaf
+# Memory clock pins onto buffers of their own
 # ----------------------------------------------------------------------------
 
-proc driver_location {net} {
+# A memory clock pin loads 25 fF, as much as 50 register clock pins, and
+# the tree builder never saw it. Hung on the nearest leaf, two of them took
+# that leaf to 88 ps of slew at the typical corner once routed, and four of
+# the five leaves with register clock pins over 60 ps carried a memory
+# (run 14 parasitics). Each pin gets a copy of the nearest leaf buffer
+# instead, driven from the net ahead of that buffer and placed beside it,
+# so it is clocked at the depth of the leaf's registers and the leaf keeps
+# the load it was built for. Placed at the pins, four of these buffers
+# stretched one branch net to 169 um (half perimeter) in a trial on the
+# run 11 placement.
+proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
+            return $iterm
         }
     }
-    return {}
+    return NULL
 }
 
-set leaf_locations {}
+set leaf_drivers {}
 foreach net $leaves {
-    set location [driver_location $net]
-    if {$location ne ""} {
-        lappend leaf_locations [list $net {*}$location]
+    set driver [clock_driver $net]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lappend leaf_drivers [list [$driver getInst] {*}[[$driver getInst] getLocation]]
     }
 }
+if {[llength $leaf_drivers] == 0} {
+    error "post_cts: no leaf under clk is driven by a buffer"
+}
 
+set memory_buffers 0
 foreach entry $::memory_clock_pins {
     lassign $entry inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -70,17 +84,26 @@ foreach entry $::memory_clock_pins {
     }
     set best ""
     set best_distance 0
-    foreach leaf $leaf_locations {
-        lassign $leaf net leaf_x leaf_y
+    foreach leaf $leaf_drivers {
+        lassign $leaf buffer leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $buffer
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "post_cts: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set upper  [[$best findITerm A] getNet]
+    set net    [odb::dbNet_create $block "memory_clock_net_$memory_buffers"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$best getMaster] "memory_clock_buffer_$memory_buffers"]
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    incr memory_buffers
+    puts [format "post_cts: %s/%s under a copy of %s on %s, %.1f um from it" $inst_name $pin_name \
+        [$best getName] [$upper getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -179,6 +202,16 @@ uplevel #0 [list source $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains' ends are chosen among flops that arrive near the mean, so
+# this comes before the port registers are found.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(BLOCK_DIR)/scan_reorder.tcl
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
 # Port registers against the mean clock arrival
 # ----------------------------------------------------------------------------
 
@@ -188,65 +221,28 @@ set_propagated_clock [all_clocks]
 # registers, so the gated 512- and 576-bit row registers come 30 to 75 ps
 # after the mean and the free registers before it. The queues' output and
 # pointer registers and part of the request skid buffers arrived 62 to 72 ps
-# before the mean at the slow corner (run 10, placement parasitics). A port
-# register more than port_early_ps before the mean at any corner gets a
-# buffer ahead of its clock pin, shared by the port registers of its leaf
-# net, and the check is repeated on the new tree: a buffer gives about
-# 22 ps at the slow corner and 12 ps at the fast one.
+# before the mean at the slow corner (run 10, placement parasitics), and
+# two scan-chain ends of the write-row stage 71 ps after it (run 14
+# sign-off). A port register more than port_early_ps before the mean at any
+# corner gets a buffer ahead of its clock pin, shared by the port registers
+# of its leaf net. The buffer is a BUFx4, since a BUFx2 on 19 to 27 of them
+# reached 61 to 71 ps of slew at the typical corner (trial on the run 11
+# placement). The check is repeated on the new tree.
+#
+# Port registers more than port_late_ps after the mean are only listed. On
+# the run 11 placement they were the scan-chain ends of the write-row stage,
+# whose whole gated tree arrives late, 81 to 83 ps after the mean with this
+# estimate, and scan_reorder.tcl now ends no chain there. In trials on
+# the run 11 placement, moving them one level up their tree put them on
+# branch nets at up to 211 ps of slew, no leaf of the same tree within 30 um
+# arrived 15 ps inside the limit, and a copy of the leaf buffer driven from
+# the branch net made them later (81 to 98 ps in four rounds). The routed
+# ECO moves them (eco_clock.tcl).
 set port_early_ps   42.0
-set port_buffer     BUFx2_ASAP7_75t_L
+set port_late_ps    42.0
+set port_buffer     BUFx4_ASAP7_75t_L
 
-# Registers reached from a data input port, or reaching an output port,
-# through logic only. The clock and the scan ports are left out: scan_en
-# is held and scan_in unclocked in the functional mode. The resets are kept,
-# as their synchronizers may count as port registers.
-proc port_registers {block} {
-    set found [dict create]
-    foreach direction {INPUT OUTPUT} {
-        set queue {}
-        foreach bterm [$block getBTerms] {
-            set name [$bterm getName]
-            if {[$bterm getIoType] ne $direction || $name eq "clk"
-                || [string match scan_* $name]} {
-                continue
-            }
-            lappend queue [$bterm getNet]
-        }
-        set seen [dict create]
-        while {[llength $queue] > 0} {
-            set queue [lassign $queue net]
-            if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
-                continue
-            }
-            dict set seen [$net getId] 1
-            foreach iterm [$net getITerms] {
-                set forward [expr {$direction eq "INPUT"}]
-                if {($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal])} {
-                    continue
-                }
-                set inst   [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} {
-                    continue
-                }
-                if {[regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]} {
-                    dict set found [$inst getName] 1
-                    continue
-                }
-                if {[string match ICG* [$master getName]]} {
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    if {$forward ? [$other isOutputSignal] : ([$other isInputSignal]
-                                                              && [$other getSigType] eq "SIGNAL")} {
-                        lappend queue [$other getNet]
-                    }
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
+source $::env(BLOCK_DIR)/port_registers.tcl
 
 set port_insts [port_registers $block]
 if {[llength $port_insts] < 1000} {
@@ -294,30 +290,36 @@ for {set round 1} {$round <= 6} {incr round} {
     if {[dict size $means] == 0} {
         error "post_cts: no clock arrival measured for clk"
     }
-    # early registers by leaf net
+
+    # early registers by leaf net, late ones
     set early [dict create]
-    set worst 0.0
-    set worst_at ""
+    set late  {}
+    set worst_early 0.0
+    set worst_late  0.0
     foreach inst_name $port_insts {
         set pin [get_pins -quiet "$inst_name/CLK"]
         if {$pin eq "" || ![dict exists $latencies $pin]} {
             continue
         }
+        set offsets {}
         foreach {corner seconds} [dict get $latencies $pin] {
-            set offset [expr {([dict get $means $corner] - $seconds) * 1e12}]
-            if {$offset > $worst} { set worst $offset; set worst_at "$inst_name $corner" }
-            if {$offset > $port_early_ps} {
-                set net [[[$block findInst $inst_name] findITerm CLK] getNet]
-                dict lappend early [$net getName] $inst_name
-                break
-            }
+            lappend offsets [expr {($seconds - [dict get $means $corner]) * 1e12}]
+        }
+        set worst_early [expr {max($worst_early, -[tcl::mathfunc::min {*}$offsets])}]
+        set worst_late  [expr {max($worst_late, [tcl::mathfunc::max {*}$offsets])}]
+        if {-[tcl::mathfunc::min {*}$offsets] > $port_early_ps} {
+            set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+            dict lappend early [$net getName] $inst_name
+        } elseif {[tcl::mathfunc::max {*}$offsets] > $port_late_ps} {
+            lappend late $inst_name
         }
     }
-    puts [format "post_cts: round %d, port registers up to %.1f ps before the mean (%s), %d leaf nets to delay" \
-        $round $worst $worst_at [dict size $early]]
+    puts [format "post_cts: round %d, port registers from %.1f ps before to %.1f ps after the mean, %d leaf nets to delay, %d registers late" \
+        $round $worst_early $worst_late [dict size $early] [llength $late]]
     if {[dict size $early] == 0} {
         break
     }
+
     dict for {net_name inst_names} $early {
         delay_clock_pins $block $port_master $net_name $inst_names $port_buffers
         incr port_buffers
@@ -325,6 +327,9 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 if {[dict size $early] > 0} {
     error "post_cts: port registers still more than $port_early_ps ps before the mean after six rounds"
+}
+foreach inst_name $late {
+    puts "post_cts: $inst_name more than $port_late_ps ps after the mean, left to the routed ECO"
 }
 global_connect
 puts "post_cts: $port_buffers port register clock buffers inserted"
