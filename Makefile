@@ -176,6 +176,7 @@ placement-image: $(STAMP_DIR)/place.done
 CORNERS        := slow fast
 ORFS_CORNERS    = $(ORFS) CORNERS="$(CORNERS)"
 CTS_INPUTS     := flow/snapshot_engine/clock.tcl flow/snapshot_engine/post_cts.tcl \
+                  flow/snapshot_engine/scan_reorder.tcl flow/snapshot_engine/port_registers.tcl \
                   constraints/snapshot_engine.sdc
 
 .PHONY: cts
@@ -198,7 +199,7 @@ global-route: $(STAMP_DIR)/global_route.done
 route: $(STAMP_DIR)/route.done
 
 $(STAMP_DIR)/global_route.hash: FORCE $(STAMP_DIR)/cts.done
-	$(call hash_inputs,global_route,flow/snapshot_engine/global_route.tcl $(STAMP_DIR)/cts.done,,Global)
+	$(call hash_inputs,global_route,flow/snapshot_engine/global_route.tcl flow/snapshot_engine/parasitics.tcl $(STAMP_DIR)/cts.done,,Global)
 
 $(STAMP_DIR)/global_route.done: $(STAMP_DIR)/global_route.hash $(STAMP_DIR)/cts.done
 	rm -f $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*
@@ -292,25 +293,113 @@ FINAL_VARIANT   = $(if $(wildcard $(STAMP_DIR)/eco.done),$(ECO_VARIANT),base)
 # Hand-off views
 # ============================================================================
 
-# Each corner's timing model is written in a session of its own, because
-# with both corners loaded the fast model took the slow clock-to-output.
-HANDOFF_DIR    := $(BUILD_DIR)/handoff
+# Views of the final database. HANDOFF_SOURCE given on the command line
+# names another flow results folder, which is then taken as it stands.
+# Each Liberty is written in a session with its corner alone, each mode's
+# SDC in a session of its own (flow/snapshot_engine/handoff.tcl).
+HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
+HANDOFF_SOURCE    ?= $(FINAL_DIR)
+HANDOFF_VARIANT   ?= $(FINAL_VARIANT)
+HANDOFF_SPEF_DIR  ?= $(SIGNOFF_DIR)/parasitics
+HANDOFF_BUILD     := $(if $(filter command line,$(origin HANDOFF_SOURCE)),,$(STAMP_DIR)/eco.done)
+HANDOFF_VIEWS     := gds def lef v _stub.v _slow.lib _fast.lib _SS.spef _FF.spef _func.sdc _shift.sdc
+
+# $(1) corner, $(2) parasitics, $(3) view: model, func or shift
+define handoff_session
+	$(ORFS) CORNERS=$(1) FLOW_VARIANT=$(HANDOFF_VARIANT) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/handoff.tcl RUN_LOG_NAME_STEM=handoff_$(3)_$(1) \
+	    HANDOFF_SOURCE_DIR=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(3) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/snapshot_engine_$(2).spef
+endef
 
 .PHONY: handoff
-handoff: $(STAMP_DIR)/eco.done
+handoff: $(HANDOFF_BUILD)
+	@test -s $(HANDOFF_SOURCE)/6_final.odb || { echo "handoff: no final database in $(HANDOFF_SOURCE)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	for corner in $(CORNERS); do \
-	    $(ORFS) CORNERS=$$corner FLOW_VARIANT=$(FINAL_VARIANT) run \
-	        RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	        HANDOFF_SOURCE_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+
+	@# Sign-off's parasitics of each corner, else the flow's extraction
+	for tag in SS FF; do \
+	    spef=$(HANDOFF_SPEF_DIR)/$$tag.spef; \
+	    test -s $$spef || spef=$(HANDOFF_SOURCE)/6_final.spef; \
+	    echo "handoff: $$tag parasitics from $$spef"; \
+	    cp $$spef $(HANDOFF_DIR)/snapshot_engine_$$tag.spef || exit 1; \
 	done
-	cp $(FINAL_DIR)/6_final.gds $(HANDOFF_DIR)/snapshot_engine.gds
-	cp $(FINAL_DIR)/6_final.v $(HANDOFF_DIR)/snapshot_engine.v
-	cp $(FINAL_DIR)/6_final.spef $(HANDOFF_DIR)/snapshot_engine.spef
+
+	$(call handoff_session,slow,SS,model)
+	$(call handoff_session,fast,FF,model)
+	$(call handoff_session,slow,SS,func)
+	$(call handoff_session,slow,SS,shift)
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/snapshot_engine.gds
+	cp $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_DIR)/snapshot_engine.v
+
 	@ls -l $(HANDOFF_DIR)
-	@for view in gds lef v spef sdc; do test -s $(HANDOFF_DIR)/snapshot_engine.$$view || { echo "handoff: no $$view"; exit 1; }; done
-	@for corner in $(CORNERS); do test -s $(HANDOFF_DIR)/snapshot_engine_$$corner.lib || { echo "handoff: no $$corner timing model"; exit 1; }; done
+	@for view in $(HANDOFF_VIEWS); do \
+	    file=$(HANDOFF_DIR)/snapshot_engine$$(case $$view in _*) echo $$view;; *) echo .$$view;; esac); \
+	    test -s $$file || { echo "handoff: no $$file"; exit 1; }; \
+	done
+	tclsh scripts/check_withdrawn.tcl $(addprefix $(HANDOFF_DIR)/snapshot_engine,.gds .def .lef .v _stub.v _slow.lib _fast.lib)
+
+# ----------------------------------------------------------------------------
+# Hand-off check
+# ----------------------------------------------------------------------------
+
+# The abstract is placed in a test die by OpenROAD, and each corner's
+# Liberty is linked through the stub in OpenSTA and held to the port timing
+# of the final database with that corner's parasitics. Outside CI.
+HANDOFF_CHECK_DIR ?= $(BUILD_DIR)/handoff_check
+HANDOFF_ODB       ?= $(HANDOFF_SOURCE)/6_final.odb
+
+# The sessions' faults are left to handoff_check.tcl, which fails on a
+# missing or unreadable report.
+# $(1) views, $(2) output folder
+define handoff_check_run
+	@test -s $(HANDOFF_ODB) || { echo "handoff-check: no database '$(HANDOFF_ODB)'"; exit 1; }
+	rm -rf $(2)
+	mkdir -p $(2)
+	HANDOFF_LEF=$(1)/snapshot_engine.lef HANDOFF_REPORT=$(2)/abstract.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(SCRIPT_OPENROAD) scripts/handoff_abstract.tcl > $(2)/abstract.log 2>&1 || true
+	for corner in slow:SS fast:FF; do \
+	    name=$${corner%:*}; tag=$${corner#*:}; \
+	    spef=$(HANDOFF_SPEF_DIR)/$$tag.spef; \
+	    test -s $$spef || spef=$(HANDOFF_SOURCE)/6_final.spef; \
+	    PORT_SOURCE=layout PORT_CORNER=$$name PORT_TABLE=$(2)/layout_$$name.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	        PORT_ODB=$(HANDOFF_ODB) PORT_SPEF=$$spef \
+	        $(SCRIPT_OPENROAD) scripts/handoff_ports.tcl > $(2)/layout_$$name.log 2>&1; \
+	    PORT_SOURCE=model PORT_CORNER=$$name PORT_TABLE=$(2)/model_$$name.txt \
+	        PORT_LIBERTY=$(1)/snapshot_engine_$$name.lib PORT_STUB=$(1)/snapshot_engine_stub.v \
+	        PORT_WRAPPER=$(2)/handoff_top.v sta -no_splash -exit scripts/handoff_ports.tcl > $(2)/model_$$name.log 2>&1; \
+	done; true
+	tclsh scripts/handoff_check.tcl $(2) > $(2)/handoff_check.rpt; status=$$?; cat $(2)/handoff_check.rpt; exit $$status
+endef
+
+.PHONY: handoff-check test-handoff-check
+handoff-check:
+	$(call handoff_check_run,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+
+# A slow model written with the input driving cells left in must fail the
+# check on its clock-to-output times. The other views are the good ones.
+HANDOFF_TEST_DIR  ?= $(BUILD_DIR)/handoff_test
+
+test-handoff-check:
+	@test -s $(HANDOFF_DIR)/snapshot_engine_SS.spef || { echo "test-handoff-check: no views in $(HANDOFF_DIR)"; exit 1; }
+	rm -rf $(HANDOFF_TEST_DIR)/views
+	mkdir -p $(HANDOFF_TEST_DIR)/views
+	for view in $(HANDOFF_VIEWS); do \
+	    ln -s $(HANDOFF_DIR)/snapshot_engine$$(case $$view in _*) echo $$view;; *) echo .$$view;; esac) $(HANDOFF_TEST_DIR)/views/; \
+	done
+	rm $(HANDOFF_TEST_DIR)/views/snapshot_engine_slow.lib
+	$(ORFS) CORNERS=slow FLOW_VARIANT=$(HANDOFF_VARIANT) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/handoff_driver.tcl RUN_LOG_NAME_STEM=handoff_driver_slow \
+	    HANDOFF_SOURCE_DIR=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_TEST_DIR)/views \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/snapshot_engine_SS.spef
+	@if $(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_TEST_DIR)/views \
+	     HANDOFF_CHECK_DIR=$(HANDOFF_TEST_DIR)/check; then \
+	     echo "test-handoff-check: the check passed a model with the driving cells"; exit 1; \
+	 fi
+	@grep -Eq "^FAIL slow clock to output late: [0-9]+$$" $(HANDOFF_TEST_DIR)/check/handoff_check.rpt \
+	     || { echo "test-handoff-check: the slow clock-to-output times were not failed"; exit 1; }
+	@echo "test-handoff-check: failed on the model with the driving cells, as it must"
 
 # ============================================================================
 # Sign-off

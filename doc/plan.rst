@@ -80,7 +80,7 @@ set, and the response gives the new slot and the source slot. The destage
 goes on from the source slot, whose entry keeps the frozen epoch. The DMA
 engine makes the copy before it acts on any later response, so that a source
 slot freed by a later completion is not reused during the copy (*Snapshot
-engine: integration notes*, section 3).
+engine: integration notes*, section 5.3).
 
 2.3 Special cases
 -----------------

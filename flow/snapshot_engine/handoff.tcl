@@ -1,7 +1,11 @@
 # ============================================================================
 # handoff.tcl
-# Timing model, abstract and constraints of the block
+# Timing model, abstract and views of the block
 # ============================================================================
+
+# One view set per session: HANDOFF_VIEW is model (the Liberty of the one
+# corner loaded), func or shift (the SDC of that mode), and func also
+# writes the DEF, the abstract and the port stub.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -9,32 +13,138 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(HANDOFF_SOURCE_DIR)
 set target_dir $::env(HANDOFF_DIR)
 set corner     $::env(CORNERS)
+set view       $::env(HANDOFF_VIEW)
 file mkdir $target_dir
 
-read_db $source_dir/6_final.odb
-read_spef $source_dir/6_final.spef
+if {[llength $corner] != 1} {
+    error "handoff: one corner a session, not '$corner'"
+}
 
-# The views are written without the outside driver, which the timing
-# model would count into every arc of a port, so the SDC is read without
-# its set_driving_cell line.
+read_db $source_dir/6_final.odb
+read_spef $::env(HANDOFF_SPEF)
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
 set handle [open $::env(FLOW_SDC) r]
 set constraints [read $handle]
 close $handle
-regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+
+proc replace_all {pattern replacement text expected} {
+    set count [regsub -all -line $pattern $text $replacement text]
+    if {$count != $expected} {
+        error "handoff: '$pattern' found $count times in the constraints, not $expected"
+    }
+    return $text
+}
+
+# The timing model counts the driving cell of the clk port into every arc,
+# and the top level has drivers of its own, so the model is written without
+# set_driving_cell. It can relate an arc only to a clock pin of the block,
+# so axi_clk, generated at the gate inside, would leave every AXI4-Lite port
+# without an arc. The model is therefore written with clk reaching the
+# AXI4-Lite registers through the gate, and the AXI4-Lite budgets count
+# from the clk arrival. Port budgets and derates do not enter the model.
+#
+# The 10 fF output load stays in. The model's clock-to-output then holds
+# that load and adds the top level's on top of it. Without it, the model
+# came out up to 21.6 ps faster than the layout on some AXI4-Lite outputs
+# (run 14).
+if {$view eq "model"} {
+    set constraints [replace_all {^set_driving_cell .*$} {} $constraints 1]
+    set constraints [replace_all {^\s*create_generated_clock -name axi_clk .*$} {} $constraints 2]
+    set constraints [replace_all {\[at_mean_arrival axi_clk\]} {[at_mean_arrival clk]} $constraints 1]
+    set ::sdc_mode func
+} else {
+    set ::sdc_mode $view
+}
 
 set ::clock_tree_built 1
-set ::sdc_mode func
 uplevel #0 $constraints
 set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name snapshot_engine_$corner $target_dir/snapshot_engine_$corner.lib
+# ============================================================================
+# Timing model or constraints of the mode
+# ============================================================================
 
-# ----------------------------------------------------------------------------
-# Corner-free views, once
-# ----------------------------------------------------------------------------
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $target_dir/snapshot_engine.lef
-    write_sdc -no_timestamp $target_dir/snapshot_engine.sdc
+if {$view eq "model"} {
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name snapshot_engine_$corner $target_dir/snapshot_engine_$corner.lib
+} else {
+    write_sdc -no_timestamp $target_dir/snapshot_engine_$view.sdc
 }
+if {$view ne "func"} {
+    exit
+}
+
+# ============================================================================
+# DEF, port stub and abstract
+# ============================================================================
+
+set block [ord::get_db_block]
+write_def $target_dir/snapshot_engine.def
+
+# ----------------------------------------------------------------------------
+# Port stub
+# ----------------------------------------------------------------------------
+
+# Ports in the order of the database, buses gathered under one name.
+set widths [dict create]
+set directions [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set bit -1
+    regexp {^(\w+)\[(\d+)\]$} $name -> name bit
+    dict set directions $name [string tolower [$bterm getIoType]]
+    if {![dict exists $widths $name] || $bit + 1 > [dict get $widths $name]} {
+        dict set widths $name [expr {$bit + 1}]
+    }
+}
+
+set declarations {}
+dict for {name width} $widths {
+    set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\]" : ""}]
+    lappend declarations [format "    %-6s wire %-9s %s" [dict get $directions $name] $range $name]
+}
+
+set handle [open $target_dir/snapshot_engine_stub.v w]
+puts $handle "// [string repeat = 76]"
+puts $handle "// snapshot_engine_stub.v"
+puts $handle "// Port stub, generated by make handoff"
+puts $handle "// [string repeat = 76]\n"
+puts $handle "module snapshot_engine (\n[join $declarations ",\n"]\n);\n\nendmodule"
+close $handle
+
+# ----------------------------------------------------------------------------
+# M8 supply pins
+# ----------------------------------------------------------------------------
+
+# The supply pins of the database are the M9 straps. Each M8 strap that
+# spans at least 90% of the core width joins its rail's pin here, in this
+# session only, so that the abstract offers both layers. The macro grid's
+# short M8 pieces stay out. The DEF above keeps the pins of the database.
+set core_width [[$block getCoreArea] dx]
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach rail {VDD VSS} {
+    set bpin [lindex [[$block findBTerm $rail] getBPins] 0]
+    set added 0
+    foreach swire [[$block findNet $rail] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box getDX] < 0.9 * $core_width} {
+                continue
+            }
+            odb::dbBox_create $bpin $m8 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            incr added
+        }
+    }
+    if {$added == 0} {
+        error "handoff: no long M8 strap on $rail"
+    }
+    puts "handoff: $added M8 straps join the $rail pin"
+}
+
+write_abstract_lef -bloat_occupied_layers $target_dir/snapshot_engine.lef
