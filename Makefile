@@ -176,7 +176,8 @@ placement-image: $(STAMP_DIR)/place.done
 CORNERS        := slow fast
 ORFS_CORNERS    = $(ORFS) CORNERS="$(CORNERS)"
 CTS_INPUTS     := flow/snapshot_engine/clock.tcl flow/snapshot_engine/post_cts.tcl \
-                  flow/snapshot_engine/scan_reorder.tcl flow/snapshot_engine/port_registers.tcl \
+                  flow/snapshot_engine/clock_balance.tcl flow/snapshot_engine/scan_reorder.tcl \
+                  flow/snapshot_engine/port_registers.tcl \
                   constraints/snapshot_engine.sdc
 
 .PHONY: cts

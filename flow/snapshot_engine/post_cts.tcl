@@ -202,12 +202,15 @@ uplevel #0 [list source $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Scan chains by clock leaf
+# Late gated branches and scan chains
 # ----------------------------------------------------------------------------
 
-# The chains' ends are chosen among flops that arrive near the mean, so
-# this comes before the port registers are found.
+# Both measure the clock arrivals with the platform's wire estimate. The
+# chains' ends are chosen among flops that arrive near the mean, so the
+# reorder follows the balance and comes before the port registers are
+# found.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(BLOCK_DIR)/clock_balance.tcl
 source $::env(BLOCK_DIR)/scan_reorder.tcl
 set_wire_rc -clock -layer M5
 
