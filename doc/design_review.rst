@@ -18,6 +18,9 @@ timing, clocks and power. Only faults shown with a failing case were
 reported, and the plan was fixed for each. A second reading of the plan found
 cases S1 to S5, which are fixed in *Snapshot engine: interface
 specification*. Later changes to the architecture get the same review.
+Case C1 was found by sign-off run 14 and not by a review, and its fix
+changes only how the merge stage is built, so the loop, its bypasses and
+the latency stay as reviewed.
 
 The findings are listed below. Testbench runs are named as given to
 ``+test=``, the Murphi models are run by ``make model``, and flow and
@@ -147,3 +150,8 @@ sign-off runs are named by their record under ``runs/``.
      - Serious
      - The DMA engine writes no slot after a core reset until firmware has seen the back end finish or cancel every earlier command, the same step that precedes DESTAGE_ENABLE.
      - Message model (``model_reset_slot_reuse``), ``completions``
+   * - C1
+     - Sign-off run 14: one set of three row-select registers drove the 512-bit row of the merge loop through two buffer levels, 240 ps before the first compare, and the loop missed setup by 40.7 ps at SS.
+     - Serious
+     - One copy of the selects for each of the 16 ways, each driving the 32 bits of its own way and kept through synthesis (*Snapshot engine: plan*, section 3.4). A second way, compares on each candidate row, was placed and not kept (``runs/run17_merge_select.rst``).
+     - ``same_set`` (bench on the new RTL), ``runs/run16_full_pass.rst``

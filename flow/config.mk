@@ -143,3 +143,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ============================================================================
 
 export PRE_FINAL_REPORT_TCL     = $(BLOCK_DIR)/final.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The routed ECO reads sign-off's own extraction, with which the flow's
+# timer agreed within 1.3 ps on run 11 (runs/run15_correlation.rst), so its
+# hold margin covers only the estimates of the wires that it adds.
+export ECO_HOLD_MARGIN          = 5

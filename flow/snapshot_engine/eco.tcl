@@ -14,6 +14,7 @@ source $::env(PRE_FINAL_REPORT_TCL)
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
+sta::set_gated_clk_checks_enabled 1
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -69,12 +70,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # repaired with a margin for the new wires' parasitics, and hold last.
 repair_design -verbose
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# The detailed router stopped with DRT-1231 on the scan enable pin of a
-# flop that a new cell abutted (first ECO attempt on run 11), so new and
-# moved cells keep a site clear on each side.
-set_placement_padding -global -left 1 -right 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that only those move and the wires of the
@@ -115,14 +111,155 @@ foreach net $::eco_changed_nets {
     }
 }
 
-# Both earlier attempts on run 11 stopped with DRT-1231 on the scan enable
-# pin of an ordering table flop that no repair had touched, padding or not.
-# The scan enable branch that reaches it is routed again as a whole.
-set stuck [$block findInst {u_ordering_table.table_entry\[34\].tag\[16\]$_DFF_P_}]
-if {$stuck ne "NULL"} {
-    set net [[$stuck findITerm SE] getNet]
-    dict set touched [$net getName] $net
+# ----------------------------------------------------------------------------
+# Kept wires on pins
+# ----------------------------------------------------------------------------
+
+# The detailed router's first pass over a routed block keeps the wires it
+# finds and works in windows of 7 by 7 routing cells. A kept wire that ends
+# on a pin inside a window holding none of that pin's access points stops it
+# with DRT-1231. On run 11 two scan enable wires end on the M2 bar inside an
+# SDFHx1 right on a window edge (net7449 at x = 103.74 um, net7475 at
+# 123.69 um), so every such net loses its wire and is routed again.
+set grid     [$block getGCellGrid]
+set grid_x   [$grid getGridX]
+set grid_y   [$grid getGridY]
+set origin_x [lindex $grid_x 0]
+set origin_y [lindex $grid_y 0]
+set window_x [expr {7 * ([lindex $grid_x 1] - $origin_x)}]
+set window_y [expr {7 * ([lindex $grid_y 1] - $origin_y)}]
+
+proc windows {coordinate origin size} {
+    set index [expr {($coordinate - $origin) / $size}]
+    if {($coordinate - $origin) % $size == 0} {
+        return [list [expr {$index - 1}] $index]
+    }
+    return [list $index]
 }
+
+set decoder [odb::dbWireDecoder]
+proc wire_points {decoder wire} {
+    set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                    $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    set corners [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+    set vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+    $decoder begin $wire
+    set points {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $starts} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$opcode in $corners} {
+            lassign [$decoder getPoint] x y
+            lappend points [list $x $y $layer]
+        } elseif {$opcode in $vias} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set top    [[$via getTopLayer] getName]
+            lappend points [list $x $y $bottom] [list $x $y $top]
+            set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        }
+    }
+    return $points
+}
+
+# Access points are stored per cell pin, relative to the placed cell. The
+# block does not tell which of a pin's patterns an instance uses, so the
+# points of all of them that fall on the pin's shapes are taken.
+set access [dict create]
+foreach point [$block getAccessPoints] {
+    set mpin [$point getMPin]
+    if {$mpin ne "NULL"} {
+        dict lappend access $mpin [list {*}[$point getPoint] [[$point getLayer] getName]]
+    }
+}
+if {[dict size $access] == 0} {
+    error "eco: no pin access points stored in $source_dir/6_final.odb"
+}
+
+set stranded {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+
+    # Only pins that cross a window edge can be reached outside their
+    # access points' windows.
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {[windows [$box xMin] $origin_x $window_x] eq [windows [$box xMax] $origin_x $window_x]
+            && [windows [$box yMin] $origin_y $window_y] eq [windows [$box yMax] $origin_y $window_y]} {
+            continue
+        }
+        set shapes {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        set cell [[$iterm getInst] getBBox]
+        set reach {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            if {![dict exists $access $mpin]} {
+                continue
+            }
+            foreach point [dict get $access $mpin] {
+                lassign $point x y layer
+                set x [expr {[$cell xMin] + $x}]
+                set y [expr {[$cell yMin] + $y}]
+                foreach shape $shapes {
+                    lassign $shape shape_layer x0 y0 x1 y1
+                    if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        foreach column [windows $x $origin_x $window_x] {
+                            foreach row [windows $y $origin_y $window_y] {
+                                dict set reach "$column,$row" 1
+                            }
+                        }
+                        break
+                    }
+                }
+            }
+        }
+        lappend pins [list $iterm $shapes $reach]
+    }
+    if {[llength $pins] == 0} {
+        continue
+    }
+
+    set found 0
+    foreach point [wire_points $decoder [$net getWire]] {
+        lassign $point x y layer
+        foreach pin $pins {
+            lassign $pin iterm shapes reach
+            foreach shape $shapes {
+                lassign $shape shape_layer x0 y0 x1 y1
+                if {$shape_layer ne $layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+                    continue
+                }
+                foreach column [windows $x $origin_x $window_x] {
+                    foreach row [windows $y $origin_y $window_y] {
+                        if {![dict exists $reach "$column,$row"]} {
+                            set found 1
+                        }
+                    }
+                }
+                break
+            }
+            if {$found} {
+                puts [format "eco: %s reaches %s/%s at (%.3f, %.3f) um on %s" [$net getName] \
+                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                    [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                    [expr {double($y) / [$block getDbUnitsPerMicron]}] $layer]
+                break
+            }
+        }
+        if {$found} {
+            lappend stranded $net
+            dict set touched [$net getName] $net
+            break
+        }
+    }
+}
+puts "eco: [llength $stranded] kept nets reach a pin outside its access windows"
 
 foreach net [dict values $touched] {
     set wire [$net getWire]
