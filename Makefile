@@ -223,7 +223,7 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash $(STAMP_DIR)/global_route.done
 # ECO_SCOPE = grid changes the power grid alone, under the variant name grid.
 # ECO_SCOPE = full adds the clock, slew, setup and hold repairs (variant eco)
 # and routes the nets that they touch again (runs/run12_eco.rst).
-ECO_SCOPE      ?= grid
+ECO_SCOPE      ?= full
 ECO_VARIANT    := $(if $(filter grid,$(ECO_SCOPE)),grid,eco)
 ECO_DIR        := $(FLOW_DIR)/results/asap7/snapshot_engine/$(ECO_VARIANT)
 

@@ -566,9 +566,10 @@ order_entries          ORDER_DEPTH, read from CAPABILITY                        
 The block is signed off by ``signoff run signoff/snapshot_engine.toml``, which
 ``make signoff`` runs in modes ``func`` and ``shift`` after rebuilding the
 block from a clean checkout to GDS. CI runs ``signoff run --only
-lock,design,bench``, the flow through global placement, which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply, and ``signoff run --early`` on the placed database.
+lock,design,bench,coverage,mutants`` and, beside it, the flow through global
+placement, which fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply, and ``signoff
+run --early`` on the placed database.
 A target that is not met yet stands in ``signoff/pending`` with its figure.
 The project checks below cover what the command does not measure.
 
@@ -576,14 +577,19 @@ The project checks below cover what the command does not measure.
 Check            Run by                          Content
 ===============  ==============================  ==========================================================
 Floorplan        CI, ``make check-floorplan``    ``scripts/check_floorplan.tcl`` holds the placed design
-                                                 to utilization, aspect, keep-outs, pin sides, macro
-                                                 orientation, chains, routing layers and an SLVT share
-                                                 of at most 32% of instances
+                                                 to the frozen outline, aspect, keep-outs, pin sides,
+                                                 macro orientation, chains, routing layers and an SLVT
+                                                 share of at most 32% of instances, and reports the
+                                                 starting utilization
 Withdrawn shape  ``make check-withdrawn``        ``scripts/check_withdrawn.tcl`` finds no instance or
                                                  master of fakeram_256x128 in the platform copy, the
                                                  netlists, the database or the GDS
 Scan shift       ``make signoff``                Shift simulation through every chain
 Four-state       ``make signoff``                Icarus simulation, no control output unknown after reset
+Clock report     ``make signoff``                Skew and insertion delay per clock in both modes, port
+                                                 registers within 5% of the period of the mean arrival
+Hand-off views   ``make handoff-check``          The abstract placed in a test die, and each corner's
+                                                 Liberty held to the final database's port timing
 ===============  ==============================  ==========================================================
 
 Flat timing across a hierarchy is not needed, because the block is one flat
@@ -604,14 +610,14 @@ Each mutant was also run in step with the unmutated design through the
 twelve runs, with every output port compared in every cycle, and no
 difference was seen.
 
-======  ==================================  ====================================================
-Draw    Place                               Change
-======  ==================================  ====================================================
-all     ``set_pipeline``, ``way_dirty[5]``  Bit 0 of the state compare stuck at 0, so the flag
-                                            becomes ``state[1]`` in place of ``state == 2``
-control ``epoch_bitmap``, read enable of    ``~read_epoch[1]`` stuck at 1, so macro 0 also
-        ``u_sram0``                         reads while the scanner reads epoch 2 or 3
-======  ==================================  ====================================================
+=======  ==================================  ====================================================
+Draw     Place                               Change
+=======  ==================================  ====================================================
+all      ``set_pipeline``, ``way_dirty[5]``  Bit 0 of the state compare stuck at 0, so the flag
+                                             becomes ``state[1]`` in place of ``state == 2``
+control  ``epoch_bitmap``, read enable of    ``~read_epoch[1]`` stuck at 1, so macro 0 also
+         ``u_sram0``                         reads while the scanner reads epoch 2 or 3
+=======  ==================================  ====================================================
 
 The state compare differs only for state 3, which is never written. After a
 core reset the sweep writes a row of free ways to every set, and nothing is

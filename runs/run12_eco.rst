@@ -92,3 +92,11 @@ No signal wire changed, so the timing misses of run 11 stand, each in
 slew up to 88 ps at TT on 20 pins, and the two late scan-chain ends
 (71.0 ps). The hand-off views were written from run 14 by ``make
 handoff``. The routed ECO of full scope was not run again.
+
+4 Cause of DRT-1231
+===================
+
+The cause was found later on a copy of run 11 and is described with the
+ECO of run 16 in ``runs/run18_eco.rst``. Padding and the rerouted scan
+enable branch above did not address it, and both were taken out of
+``eco.tcl``.

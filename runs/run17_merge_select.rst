@@ -43,17 +43,17 @@ comparison. Both are the flow's estimate at SS with ideal clocks.
 
 The results are compared below.
 
-=================================  ====================  ====================
-Figure                             A (run 16)            B (run 17)
-=================================  ====================  ====================
-Cells / flip-flops at synthesis    26,465 / 8,184        30,009 / 8,139
-Cell area with scan                4,822 um2             5,240 um2
-Starting utilization               51.98% (frozen core)  53.9% in A's core
-WNS at detailed placement          +128.5 ps             +132.6 ps
-Worst merge-loop path              +136.1 ps             +169.9 ps
-Its start point                    ``select[3].from_read``  ``merge_tag[25]``
-Start register to first gate       79.8 ps               227 ps
-=================================  ====================  ====================
+=================================  ========================  ====================
+Figure                             A (run 16)                B (run 17)
+=================================  ========================  ====================
+Cells / flip-flops at synthesis    26,465 / 8,184            30,009 / 8,139
+Cell area with scan                4,822 um2                 5,240 um2
+Starting utilization               51.98% (frozen core)      53.9% in A's core
+WNS at detailed placement          +128.5 ps                 +132.6 ps
+Worst merge-loop path              +136.1 ps                 +169.9 ps
+Its start point                    ``select[3].from_read``   ``merge_tag[25]``
+Start register to first gate       79.8 ps                   227 ps
+=================================  ========================  ====================
 
 2 Decision
 ==========
