@@ -267,8 +267,9 @@ bump-sources: $(STAMP_DIR)/eco.done
 # ECO
 # ============================================================================
 
-# Hold buffers and resizes on the routed block, from sign-off's parasitics
-# when a run left them. The result is a flow variant of its own.
+# Power grid, clock, slew, setup and hold repair on the routed block, timed
+# with the finish stage's extraction. The result is a flow variant of its
+# own.
 SIGNOFF_DIR    := $(BUILD_DIR)/signoff/snapshot_engine
 
 .PHONY: eco
@@ -281,7 +282,7 @@ $(STAMP_DIR)/eco.hash: FORCE $(STAMP_DIR)/finish.done
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/finish.done
 	rm -rf $(ECO_DIR)
 	$(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SCOPE=$(ECO_SCOPE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/eco.tcl \
-	    RUN_LOG_NAME_STEM=eco ECO_SOURCE_DIR=$(RESULTS_DIR) ECO_SPEF_DIR=$(SIGNOFF_DIR)/parasitics
+	    RUN_LOG_NAME_STEM=eco ECO_SOURCE_DIR=$(RESULTS_DIR)
 	$(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $(ECO_DIR)/6_final.gds
 	cp $< $@

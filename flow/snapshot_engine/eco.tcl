@@ -11,28 +11,29 @@ read_db $source_dir/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PRE_FINAL_REPORT_TCL)
 
-set ::clock_tree_built 1
-uplevel #0 [list source $::env(FLOW_SDC)]
-set_propagated_clock [all_clocks]
-sta::set_gated_clk_checks_enabled 1
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Sign-off's own extraction when a run left one, else OpenRCX with the
-# platform's rules.
-set spef_dir $::env(ECO_SPEF_DIR)
-set spef_files [dict create slow $spef_dir/SS.spef fast $spef_dir/FF.spef]
-if {[file exists [dict get $spef_files slow]] && [file exists [dict get $spef_files fast]]} {
-    dict for {corner spef} $spef_files {
-        read_spef -corner $corner $spef
-    }
-    puts "eco: sign-off's parasitics read"
-} else {
-    puts "eco: no sign-off parasitics in $spef_dir, extracting"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The finish stage's OpenRCX extraction, read for each corner. Extracted
+# here with one process corner, it reached the slow corner alone, and the
+# first ECO of run 16 repaired against +127 ps of setup where that
+# extraction gives +26 ps. Sign-off's own extraction is not read, so that
+# the ECO comes out the same from a clean build, and it agreed with
+# OpenRCX within 1.3 ps on run 11 (runs/run15_correlation.rst).
+foreach corner {slow fast} {
+    read_spef -corner $corner $source_dir/6_final.spef
+}
+
+# The budgets' reference register is chosen from the clock arrivals when
+# the SDC is read, so the parasitics come first and are read again after.
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(FLOW_SDC)]
+set_propagated_clock [all_clocks]
+sta::set_gated_clk_checks_enabled 1
+foreach corner {slow fast} {
+    read_spef -corner $corner $source_dir/6_final.spef
 }
 
 report_worst_slack -max -digits 1
@@ -65,10 +66,12 @@ source $::env(BLOCK_DIR)/eco_grid.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Slew first, since sign-off found pins over the Liberty limit on routed
-# nets that the estimates before routing had kept under it. Setup is then
-# repaired with a margin for the new wires' parasitics, and hold last.
-repair_design -verbose
+# Slew first, since routed nets can pass the Liberty limit that the
+# estimates before routing kept them under (22 pins at 330 ps on run 16).
+# The margins are for the wires of new cells, which have no parasitics
+# until they are routed. Setup is then repaired with a margin, and hold
+# last.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -269,7 +272,10 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-global_route -end_incremental
+# The kept wires fill some global routing edges past their capacity, as
+# the detailed router may, and the incremental route of run 16 then stopped
+# with GRT-0116 on 84 nets. The detailed router resolves such edges.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
