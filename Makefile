@@ -222,8 +222,10 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash $(STAMP_DIR)/global_route.done
 # A new final database makes any earlier ECO stale, so its results go.
 # ECO_SCOPE = grid changes the power grid alone, under the variant name grid.
 # ECO_SCOPE = full adds the clock, slew, setup and hold repairs (variant eco)
-# and routes the nets that they touch again (runs/run12_eco.rst).
-ECO_SCOPE      ?= full
+# and routes the nets that they touch again. On run 16 the full scope left
+# more hold and setup misses than the grid alone (runs/run18_eco.rst), so
+# the grid scope is the default.
+ECO_SCOPE      ?= grid
 ECO_VARIANT    := $(if $(filter grid,$(ECO_SCOPE)),grid,eco)
 ECO_DIR        := $(FLOW_DIR)/results/asap7/snapshot_engine/$(ECO_VARIANT)
 
