@@ -21,34 +21,47 @@ Area is the core area.
 
 The runs are listed below.
 
-===  ============================  ==============  =========  ==========  ====  ========  =====  ==========
-Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  Overflow  DRC    Area (um2)
-===  ============================  ==============  =========  ==========  ====  ========  =====  ==========
-1    RTL of 16:48, first scripts   global place    +124.7     0           --    7.6%      --     20,406
-2    run 1 with legalization only  detailed place  +79.2      0           --    6.8%      --     20,406
-3    RTL of 17:08, banded columns  detailed place  +98.6      0           --    5.1%      --     21,153
-4    run 3, comments only          detailed place  +98.6      0           --    5.1%      --     21,153
-5    RTL of 17:57                  detailed place  -80.6      -8,414.6    --    6.1%      --     21,168
-6    run 5 with setup repair       detailed place  -18.3      -439.8      --    6.1%      --     21,168
-7    run 5 copy, clock tree trial  clock tree      +6.7       0           +1.7  --        --     21,168
-8    run 6, bitmaps moved, macro   detailed place  +107.2     0           --    6.1%      --     21,168
+===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
+Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold   Overflow  DRC    Area (um2)
+===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
+1    RTL of 16:48, first scripts   global place    +124.7     0           --     7.6%      --     20,406
+2    run 1 with legalization only  detailed place  +79.2      0           --     6.8%      --     20,406
+3    RTL of 17:08, banded columns  detailed place  +98.6      0           --     5.1%      --     21,153
+4    run 3, comments only          detailed place  +98.6      0           --     5.1%      --     21,153
+5    RTL of 17:57                  detailed place  -80.6      -8,414.6    --     6.1%      --     21,168
+6    run 5 with setup repair       detailed place  -18.3      -439.8      --     6.1%      --     21,168
+7    run 5 copy, clock tree trial  clock tree      +6.7       0           +1.7   --        --     21,168
+8    run 6, bitmaps moved, macro   detailed place  +107.2     0           --     6.1%      --     21,168
      grid with M7
-9    run 8 bitmaps, stitch and     global route    +2.8       0           +5.0  4.75%     --     21,167
+9    run 8 bitmaps, stitch and     global route    +2.8       0           +5.0   4.75%     --     21,167
      grid fixes, no macro M7
-10   run 8 placement, scripts of   clock tree      +18.3      0           +5.0  --        --     21,167
+10   run 8 placement, scripts of   clock tree      +18.3      0           +5.0   --        --     21,167
      run 9
-11   run 10 with table clock       routed, signed  -42.0      -746        -6.5  0         0      21,167
+11   run 10 with table clock       routed, signed  -42.0      -746        -6.5   0         0      21,167
      buffers and port delays       off
-12   ECO on run 11                 stopped in      --         --          --    --        --     21,167
+12   ECO on run 11                 stopped in      --         --          --     --        --     21,167
                                    routing
-13   grid ECO on run 11            signed off      -40.7      -641        -6.4  0         1,628  21,167
-14   run 13, vias on full straps   signed off      -40.7      -641        -6.4  0         0      21,167
-===  ============================  ==============  =========  ==========  ====  ========  =====  ==========
+13   grid ECO on run 11            signed off      -40.7      -641        -6.4   0         1,628  21,167
+14   run 13, vias on full straps   signed off      -40.7      -641        -6.4   0         0      21,167
+15   run 11 timed three ways       no layout       --         --          --     --        --     21,167
+16   RTL of 3257918, second full   routed, signed  +25.9      0           -3.0   0         0      21,167
+     pass                          off
+17   option B of the merge select  detailed place  +132.6     0           --     --        --     21,963
+18   full-scope ECO on run 16      routed, signed  -15.1      -15.2       -51.4  0         --     21,167
+                                   off
+19   grid ECO on run 16            signed off      +25.9      0           -3.0   0         0      21,167
+===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
 (extracted parasitics, every mode and corner; DRC counts the markers
 outside the rules that stock blocks break too), and overflow is global
-route's.
+route's. Run 15 times run 11 again and builds nothing. Runs 16, 18 and 19
+were made by ``make place``, ``make global-route``, ``make route``, ``make
+eco`` and ``make signoff`` from an empty build folder, and runs 16 and 18
+were signed off without ``--record`` in folders of their own. Run 17 is
+the flow's estimate at placement, in an outline of its own. The DRC of
+run 18 was not reached, because that sign-off was stopped once its timing
+was read.
 
 Run 1 stopped in detailed placement, and its figure is from global
 placement. Run 4 repeated run 3 with every figure equal. The records of
@@ -73,5 +86,13 @@ the runs that decided something are in this folder:
   sign-off.
 - ``run12_eco.rst``: the routed ECO, DRT-1231, and the grid ECO that
   brought the static drop within the limit (runs 13 and 14).
+- ``run15_correlation.rst``: the global-route estimate against sign-off's
+  extraction, the fitted layer capacitance and the repair margins.
+- ``run16_full_pass.rst``: the second full pass, the gate balance, the
+  scan reorder and the hold buffers by kind.
+- ``run17_merge_select.rst``: the two ways to cut the merge-loop select,
+  compared at placement.
+- ``run18_eco.rst``: the cause of DRT-1231, the routed ECO of full scope on
+  run 16 and the grid ECO that was signed off (runs 18 and 19).
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6.
