@@ -43,7 +43,7 @@ extracted parasitics, unless the row says otherwise.
 | Pass-through latency | exactly 2 cycles | 2 | bench, sign-off run 19 |
 | Lookup rate (lookups + write-backs per cycle) | at least 99% | 99.99% | bench, sign-off run 19 |
 | Destages in flight | ORDER_DEPTH | 80 of 80 | bench, sign-off run 19 |
-| Outline | 1.25:1 at 52% starting utilization | 162.648 x 130.140 um core frozen at 52.00%; this netlist starts at 51.97% | run 16, `make check-floorplan` |
+| Outline | 1.25:1 at 52% starting utilization | 162.648 x 130.140 um core frozen at 52.00%; this netlist starts at 51.97% | run 19, `make check-floorplan` |
 | SLVT share of instances | at most 32% | 4.8% of 36,151 cells | run 19, `make check-floorplan` on the final database |
 | Signal layers | M1 to M7 | M2 to M7 | sign-off run 19 |
 | Static IR drop | at most 3% (21 mV) | 8.24 mV (1.18%) on VDD, 18.2 mV (2.59%) on VSS | sign-off run 19 |
