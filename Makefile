@@ -220,13 +220,15 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash $(STAMP_DIR)/global_route.done
 # ============================================================================
 
 # A new final database makes any earlier ECO stale, so its results go.
-# ECO_SCOPE = grid changes the power grid alone, under the variant name grid.
-# ECO_SCOPE = full adds the clock, slew, setup and hold repairs (variant eco)
-# and routes the nets that they touch again. On run 16 the full scope left
-# more hold and setup misses than the grid alone (runs/run18_eco.rst), so
-# the grid scope is the default.
-ECO_SCOPE      ?= grid
-ECO_VARIANT    := $(if $(filter grid,$(ECO_SCOPE)),grid,eco)
+# ECO_SCOPE = grid changes the power grid alone (variant grid).
+# ECO_SCOPE = repair adds the slow clock leaves and the slew, setup and
+# hold repairs, and routes the nets that they touch again (variant repair).
+# ECO_SCOPE = full also moves late port registers up the clock tree
+# (variant eco). On run 16 the full scope left more hold and setup misses
+# than the grid alone, through 17 port registers moved onto a branch net
+# (runs/run18_eco.rst); the repair scope leaves them where they are.
+ECO_SCOPE      ?= repair
+ECO_VARIANT    := $(if $(filter full,$(ECO_SCOPE)),eco,$(ECO_SCOPE))
 ECO_DIR        := $(FLOW_DIR)/results/asap7/snapshot_engine/$(ECO_VARIANT)
 
 .PHONY: finish gds
@@ -512,7 +514,7 @@ MACRO_MODELS     := sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 # The final database once it exists, else the placed one.
 NETLIST_ODB      ?= $(lastword $(wildcard $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/6_final.odb))
 CLOCK_ODB        ?= $(RESULTS_DIR)/4_cts.odb
-CLOCK_SDC        ?= constraints/func.sdc
+CLOCK_MODES      ?= func shift
 CLOCK_SPEF       ?=
 CLOCK_TEST_ODB   ?= $(RESULTS_DIR)/3_place.odb
 
@@ -607,15 +609,16 @@ test-reset-x:
 clock-report:
 	@test -f "$(CLOCK_ODB)" || { echo "clock-report: no database '$(CLOCK_ODB)'"; exit 1; }
 	mkdir -p $(SCRIPT_DIR)/clock
-	for corner in slow fast; do \
-	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
-	    CLOCK_REPORT=$(SCRIPT_DIR)/clock/clock_$$corner.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-	        $(SCRIPT_OPENROAD) scripts/clock_report.tcl > $(SCRIPT_DIR)/clock/clock_$$corner.log 2>&1 \
-	        || { tail -5 $(SCRIPT_DIR)/clock/clock_$$corner.log; exit 1; }; \
-	done
-	@cat $(SCRIPT_DIR)/clock/clock_slow.rpt $(SCRIPT_DIR)/clock/clock_fast.rpt
-	@grep -q "^RESULT PASS" $(SCRIPT_DIR)/clock/clock_slow.rpt
-	@grep -q "^RESULT PASS" $(SCRIPT_DIR)/clock/clock_fast.rpt
+	for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$$mode CLOCK_SDC=constraints/$$mode.sdc CLOCK_SPEF=$(CLOCK_SPEF) \
+	    CLOCK_CORNER=$$corner CLOCK_REPORT=$(SCRIPT_DIR)/clock/clock_$${mode}_$$corner.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(SCRIPT_OPENROAD) scripts/clock_report.tcl > $(SCRIPT_DIR)/clock/clock_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(SCRIPT_DIR)/clock/clock_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for mode in $(CLOCK_MODES); do for corner in slow fast; do \
+	    cat $(SCRIPT_DIR)/clock/clock_$${mode}_$$corner.rpt; \
+	    grep -q "^RESULT PASS" $(SCRIPT_DIR)/clock/clock_$${mode}_$$corner.rpt || exit 1; \
+	done; done
 
 # The placed database has no clock tree, so the report must refuse it.
 test-clock-report:
@@ -623,7 +626,7 @@ test-clock-report:
 	     SCRIPT_DIR=$(SCRIPT_DIR)/clock_test; then \
 	     echo "test-clock-report: the report passed a database without a tree"; exit 1; \
 	 fi
-	@grep -q "no built clock tree" $(SCRIPT_DIR)/clock_test/clock/clock_slow.log \
+	@grep -q "no built clock tree" $(SCRIPT_DIR)/clock_test/clock/clock_func_slow.log \
 	     || { echo "test-clock-report: no tree was not the cause"; exit 1; }
 	@echo "test-clock-report: failed on the placed database, as it must"
 

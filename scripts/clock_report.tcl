@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# Clock insertion delay and skew at one corner
+# Clock insertion delay and skew in one mode at one corner
 # ============================================================================
 
 set corner   $::env(CLOCK_CORNER)
@@ -31,6 +31,19 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
+set mode $::env(CLOCK_MODE)
+if {![info exists ::sdc_mode] || $::sdc_mode ne $mode} {
+    error "clock_report: $::env(CLOCK_SDC) does not set mode $mode"
+}
+
+# Shift holds scan_en at 1, and with it the test enable of every clock
+# gate. OpenSTA passes no rising edge through an ICG whose enable is a
+# constant 1, so the registers behind the gates would have no clock
+# arrival. The tree's delays do not depend on that enable, so the constant
+# goes and the shift clocks are timed through the open gates.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
 
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 if {$spef ne ""} {
@@ -157,7 +170,7 @@ foreach sink $registers {
 # Report
 # ============================================================================
 
-puts $report "clock_report: corner $corner, parasitics $parasitics"
+puts $report "clock_report: mode $mode, corner $corner, parasitics $parasitics"
 puts $report "database $::env(CLOCK_ODB)"
 puts $report "constraints $::env(CLOCK_SDC)"
 puts $report ""
@@ -365,4 +378,4 @@ if {$off_tree > 0} {
 puts $report ""
 puts $report [expr {$failures == 0 ? "RESULT PASS" : "RESULT FAIL $failures items"}]
 close $report
-puts "clock_report: $corner corner written to $::env(CLOCK_REPORT)"
+puts "clock_report: mode $mode, $corner corner written to $::env(CLOCK_REPORT)"

@@ -44,9 +44,13 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 # With ECO_SCOPE = grid only the power grid changes, and no signal is
-# routed again.
+# routed again. repair adds the clock leaves and the slew, setup and hold
+# repairs; full also moves late port registers (eco_clock.tcl).
 set block [ord::get_db_block]
-if {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) eq "grid"} {
+if {![info exists ::env(ECO_SCOPE)] || $::env(ECO_SCOPE) ni {grid repair full}} {
+    error "eco: ECO_SCOPE must be grid, repair or full"
+}
+if {$::env(ECO_SCOPE) eq "grid"} {
     source $::env(BLOCK_DIR)/eco_grid.tcl
     file mkdir $::env(RESULTS_DIR)
     write_db $::env(RESULTS_DIR)/6_1_fill.odb

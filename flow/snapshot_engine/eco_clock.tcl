@@ -29,15 +29,19 @@ proc clock_driver {net} {
 # A port register more than port_late_ps after the mean at any corner is
 # moved from its leaf net to the net ahead of the leaf buffer, which saves
 # that buffer's delay.
+# Only ECO_SCOPE = full moves them: on run 16 the 17 registers that this
+# threshold took lay inside the 62.5 ps window, and their branch net then
+# slowed a leaf below it by 50 ps at FF (runs/run18_eco.rst).
 set port_late_ps 45.0
 source $::env(BLOCK_DIR)/port_registers.tcl
+set move_ports [expr {$::env(ECO_SCOPE) eq "full"}]
 
 lassign [::clock_arrival::measure clk] clock_name latencies means
 if {[dict size $means] == 0} {
     error "eco_clock: no clock arrival measured for clk"
 }
 set moved 0
-foreach inst_name [port_registers $block] {
+foreach inst_name [expr {$move_ports ? [port_registers $block] : {}}] {
     set pin [get_pins -quiet "$inst_name/CLK"]
     if {$pin eq "" || ![dict exists $latencies $pin]} {
         continue
@@ -76,7 +80,9 @@ puts "eco_clock: $moved late port registers moved up the tree"
 # the slow corner for 88 at the typical one). A leaf with
 # a register clock pin slower than leaf_slew_ps at the slow corner is split
 # in two halves along its longer side, and the second half gets a copy of
-# the leaf buffer at its centre.
+# the leaf buffer at its centre. The leaf buffer itself moves to the centre
+# of the half that it keeps: on run 16 the slow AXI4-Lite leaf
+# (clkbuf_2_1_0_axi_clk) stood 14 to 37 um north of all its 19 registers.
 set leaf_slew_ps 65.0
 
 set slow_leaves [dict create]
@@ -125,6 +131,16 @@ dict for {name net} $slow_leaves {
         incr sum_x $x
         incr sum_y $y
     }
+    set kept [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+    set kept_x 0
+    set kept_y 0
+    foreach sink $kept {
+        lassign $sink iterm x y
+        incr kept_x $x
+        incr kept_y $y
+    }
+    $leaf_buffer setLocation [expr {$kept_x / [llength $kept]}] [expr {$kept_y / [llength $kept]}]
+    $leaf_buffer setPlacementStatus PLACED
     set upper [[$leaf_buffer findITerm A] getNet]
     [$copy findITerm A] connect $upper
     [$copy findITerm Y] connect $copy_net

@@ -111,7 +111,7 @@ Icarus Verilog, KLayout and tclsh, and rumur for the protocol models.
 |---|---|
 | `make ci` | The test command: function checks on the RTL beside the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco` | Synthesis, floorplan, placement, clock tree, routing and the routed ECO, each stage redone when its inputs' content changes |
-| `make signoff` | Rebuilds the block to GDS and its routed ECO (`ECO_SCOPE=grid` by default, `full` for the repairs), and runs `signoff` on it with the project's own scripts; takes hours, outside CI |
+| `make signoff` | Rebuilds the block to GDS and its routed ECO (`ECO_SCOPE=repair` by default: grid, clock leaves, slew, setup and hold; `grid` for the grid alone, `full` to move late port registers too), and runs `signoff` on it with the project's own scripts; takes hours, outside CI |
 | `make handoff`, `make handoff-check` | The views for the controller's top level (GDS, DEF, LEF abstract, Liberty per corner, netlist, port stub, SPEF, SDC), and the check that reads them as a top level does |
 | `make bump-sources` | Prints the sign-off configuration's supply feed points for the M9 straps of the final database |
 | `make model` | The two Murphi models (outside CI) |
