@@ -49,16 +49,19 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
 17   option B of the merge select  detailed place  +132.6     0           --     --        --     21,963
 18   full-scope ECO on run 16      routed, signed  -15.1      -15.2       -51.4  0         --     21,167
                                    off
-19   grid ECO on run 16            signed off      +25.9      0           -3.0   0         0      21,167
+19   grid ECO on run 16            signed off      +26.6      0           -3.8   0         0      21,167
+20   repair-scope ECO on run 16    signed off      +19.0      0           +2.4   0         0      21,167
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
 (extracted parasitics, every mode and corner; DRC counts the markers
 outside the rules that stock blocks break too), and overflow is global
-route's. Run 15 times run 11 again and builds nothing. Runs 16, 18 and 19
-were made by ``make place``, ``make global-route``, ``make route``, ``make
-eco`` and ``make signoff`` from an empty build folder, and runs 16 and 18
-were signed off without ``--record`` in folders of their own. Run 17 is
+route's. Run 15 times run 11 again and builds nothing. Runs 16 and 18 to
+20 were made by ``make place``, ``make global-route``, ``make route``,
+``make eco`` and ``make signoff`` from an empty build folder, and runs 16,
+18 and 20 were signed off without ``--record`` in folders of their own.
+Run 20 failed only on the pending rows of run 19's misses, which it had
+cleared (``run20_repair_eco.rst``). Run 17 is
 the flow's estimate at placement, in an outline of its own. The DRC of
 run 18 was not reached, because that sign-off was stopped once its timing
 was read.
@@ -94,5 +97,7 @@ the runs that decided something are in this folder:
   compared at placement.
 - ``run18_eco.rst``: the cause of DRT-1231, the routed ECO of full scope on
   run 16 and the grid ECO that was signed off (runs 18 and 19).
+- ``run20_repair_eco.rst``: the repair-scope ECO on run 16, which cleared
+  run 19's three misses, and the cause of the memory-input hold buffers.
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6.
