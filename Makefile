@@ -431,6 +431,15 @@ signoff: $(STAMP_DIR)/eco.done
 	    CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || echo clock-report >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
+# Short excerpts of the last sign-off and of the global route for runs/
+# (worst paths at SS and FF, clock and slew items, congestion). RUN_LABEL
+# names the run, for example RUN_LABEL="Run 21".
+.PHONY: run-excerpts
+run-excerpts:
+	@test -n "$(RUN_LABEL)" || { echo "run-excerpts: give RUN_LABEL"; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/run_excerpts.py $(SIGNOFF_DIR) $(LOG_DIR)/5_1_grt.log "$(RUN_LABEL)" \
+	    runs/route_timing.txt runs/route_congestion.txt
+
 # ============================================================================
 # Checks
 # ============================================================================
