@@ -10,9 +10,8 @@ Snapshot engine: design review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it and were given only the requirements and the
-plan. Three readings worked concrete cases through it step by step: ordinary
+The plan was reviewed once against the requirements before design work, in
+three independent readings that worked concrete cases through it step by step: ordinary
 operation, limits, errors and mode changes, and the budgets of area, pins,
 timing, clocks and power. Only faults shown with a failing case were
 reported, and the plan was fixed for each. A second reading of the plan found
@@ -64,17 +63,17 @@ sign-off runs are named by their record under ``runs/``.
      - In ``shift`` the clock gates have their test enable at 1, OpenSTA passes no edge through them, and the flow repairs no shift hold paths that sign-off then fails.
      - Serious
      - The flow SDC leaves ``scan_en`` free. Only the sign-off modes hold it.
-     - Sign-off mode ``shift`` of run 14: setup met, hold short by 0.5 ps at SS and 6.4 ps at FF on the same paths as in ``func``, listed in ``signoff/pending``
+     - Sign-off mode ``shift`` of run 14: setup met, hold short by 0.5 ps at SS and 6.4 ps at FF on the same paths as in ``func``. Sign-off mode ``shift`` of release run 21: setup +1,149 ps at SS, hold +18.0 ps at SS and +2.4 ps at FF, as in ``func`` (``runs/release_1_0.rst``)
    * - R7
      - The directory macros have no upward power path, and their current runs 42 um along M5 straps, a drop of 43 to 116 mV against 21 mV.
      - Serious
      - M6 straps over the macros carry the current from the M5 macro grid to M7, and the straps are denser over the directory field.
-     - Sign-off ``ir`` with the stated macro power and feed points at the bump pitch: 36.2 mV on VSS in run 11, within 21 mV after the grid ECO of run 14, ``runs/run12_eco.rst``
+     - Sign-off ``ir`` with the stated macro power and feed points at the bump pitch: 36.2 mV on VSS in run 11, within 21 mV after the grid ECO of run 14, ``runs/run12_eco.rst``; 18.2 mV on VSS and 8.24 mV on VDD in release run 21
    * - R8
      - A completion selects the tag of its way from the row inside the merge loop, about 250 ps more than a host lookup, which leaves no margin.
      - Serious
      - The ordering table holds the tag of each destage and supplies it at issue.
-     - Merge-loop paths at placement and global route, ``runs/run06_setup_repair.rst`` and ``runs/run09_first_route.rst``. Sign-off slack of run 14, whose five worst ``clk`` paths all start at the merge select register ``merge_from_write`` and none at a completion (the merge loop misses by 40.7 ps, ``signoff/pending``)
+     - Merge-loop paths at placement and global route, ``runs/run06_setup_repair.rst`` and ``runs/run09_first_route.rst``. Sign-off slack of run 14, whose five worst ``clk`` paths all start at the merge select register ``merge_from_write`` and none at a completion (the merge loop missed by 40.7 ps before case C1's fix; release run 21 meets setup by 19.0 ps)
    * - R9
      - With the pass-through kept inside the macro band, the bus and the channel to spine nets need most of the free M6 tracks over the macros.
      - Serious
@@ -154,4 +153,4 @@ sign-off runs are named by their record under ``runs/``.
      - Sign-off run 14: one set of three row-select registers drove the 512-bit row of the merge loop through two buffer levels, 240 ps before the first compare, and the loop missed setup by 40.7 ps at SS.
      - Serious
      - One copy of the selects for each of the 16 ways, each driving the 32 bits of its own way and kept through synthesis (*Snapshot engine: plan*, section 3.4). A second way, compares on each candidate row, was placed and not kept (``runs/run17_merge_select.rst``).
-     - ``same_set`` (bench on the new RTL), ``runs/run16_full_pass.rst``
+     - ``same_set`` (bench on the new RTL), ``runs/run16_full_pass.rst``, sign-off of release run 21

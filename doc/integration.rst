@@ -22,9 +22,9 @@ the epoch bitmaps), built for 800 MHz at the slow corner.
 
 Ports, formats, registers and the outcome of every request are given in
 *Snapshot engine: interface specification*, and the floorplan, clocking and
-budgets are derived in *Snapshot engine: plan*. The block is not signed off
-yet. Figures that depend on the final layout are those of run 19 (the grid
-ECO on the routed run 16), each marked with its run, and are kept in the
+budgets are derived in *Snapshot engine: plan*. The block is signed off as
+release 1.0. Figures that depend on the final layout are those of run 21,
+the release run, each marked with its run, and are kept in the
 tables of sections 3.2, 4.1, 6.2, 7 and 9.2.
 
 2 Placement in the controller
@@ -122,26 +122,26 @@ over the register clock pins, from the ``clk`` edge at the pin.
 ========================================================  ================  ================  ==============
 Figure                                                    SS                FF                Run
 ========================================================  ================  ================  ==============
-Mean ``clk`` arrival at the registers                     289 ps            185 ps            sign-off run 19
-Mean ``axi_clk`` arrival at the registers                 275 ps            176 ps            sign-off run 19
-Clock skew over all registers                             104 ps                              sign-off run 19
-Skew of the ``clk`` port registers from the mean          47.7 ps                             sign-off run 19
-Skew of the ``axi_clk`` port registers from the mean      8.9 ps                              sign-off run 19
-Largest register clock-pin slew at TT                     66.3 ps (open)                      sign-off run 19
+Mean ``clk`` arrival at the registers                     289 ps            186 ps            sign-off run 21
+Mean ``axi_clk`` arrival at the registers                 285 ps            182 ps            sign-off run 21
+Clock skew over all registers                             107 ps                              sign-off run 21
+Skew of the ``clk`` port registers from the mean          49.9 ps                             sign-off run 21
+Skew of the ``axi_clk`` port registers from the mean      11.5 ps                             sign-off run 21
+Largest register clock-pin slew at TT                     56.2 ps                             sign-off run 21
 ========================================================  ================  ================  ==============
 
 The port register skew is held to 5% of the period (62.5 ps), and every
-port register is within it. Thirteen clock pins of one AXI4-Lite leaf miss
-the 60 ps slew limit, which stands in the block's list of open items.
+port register is within it. Every register clock pin is within the 60 ps
+slew limit at TT.
 
 3.3 Clock reference of the port budgets
 ---------------------------------------
 
 Every port budget counts from the mean clock arrival at the block's port
-registers, not from the ``clk`` pin. With the run 19 tree, a budget of 560 ps
+registers, not from the ``clk`` pin. With the run 21 tree, a budget of 560 ps
 therefore lets a host input reach its pin up to 289 + 560 = 849 ps after the
 ``clk`` edge at the pin at SS, and no input may change before the mean arrival
-(289 ps at SS, 185 ps at FF). The timing model states the same timing as arcs
+(289 ps at SS, 186 ps at FF). The timing model states the same timing as arcs
 from the ``clk`` pin, which already hold the insertion delay, so the
 controller must time the block with a propagated clock. With an ideal clock
 OpenSTA takes the model's clock tree path out of its arcs.
@@ -160,16 +160,16 @@ data pin including its setup (outputs). Its hold side is 0 ps in every case.
 ==================  =======================================  ======  =======  =======  ===========================
 Interface           Pins                                     Edge    Clock    Budget   Latest input at pin, SS
 ==================  =======================================  ======  =======  =======  ===========================
-Host write          hw_valid, hw_ready, hw_data[63:0]        north   clk      560 ps   849 ps (run 19)
-Host read           hr_valid, hr_ready, hr_data[63:0]        north   clk      560 ps   849 ps (run 19)
-Response            rsp_valid, rsp_ready, rsp_data[39:0]     north   clk      560 ps   849 ps (run 19)
-Destage command     dst_valid, dst_ready, dst_data[47:0]     south   clk      680 ps   969 ps (run 19)
-Destage completion  cpl_valid, cpl_ready, cpl_data[63:0]     south   clk      680 ps   969 ps (run 19)
-Pass-through in     dma_in_valid, dma_in_data[575:0]         west    clk      500 ps   789 ps (run 19)
+Host write          hw_valid, hw_ready, hw_data[63:0]        north   clk      560 ps   849 ps (run 21)
+Host read           hr_valid, hr_ready, hr_data[63:0]        north   clk      560 ps   849 ps (run 21)
+Response            rsp_valid, rsp_ready, rsp_data[39:0]     north   clk      560 ps   849 ps (run 21)
+Destage command     dst_valid, dst_ready, dst_data[47:0]     south   clk      680 ps   969 ps (run 21)
+Destage completion  cpl_valid, cpl_ready, cpl_data[63:0]     south   clk      680 ps   969 ps (run 21)
+Pass-through in     dma_in_valid, dma_in_data[575:0]         west    clk      500 ps   789 ps (run 21)
 Pass-through out    dma_out_valid, dma_out_data[575:0]       east    clk      500 ps
-AXI4-Lite           axil_*                                   north   axi_clk  1.25 ns  1,525 ps (run 19)
-Clock enable        axi_clk_en                               north   clk      560 ps   849 ps (run 19)
-Scan, func          scan_in, scan_out                        north,  clk      560 ps   849 ps (run 19)
+AXI4-Lite           axil_*                                   north   axi_clk  1.25 ns  1,535 ps (run 21)
+Clock enable        axi_clk_en                               north   clk      560 ps   849 ps (run 21)
+Scan, func          scan_in, scan_out                        north,  clk      560 ps   849 ps (run 21)
                                                              south
 Scan, shift         scan_in, scan_out, scan_en               north,  clk      4 ns
                                                              south
@@ -303,8 +303,8 @@ given below.
 Rail  Feed points  Bump pitch   Drop of the block    Left of 3% (21 mV) for the      Run
                                                      controller's grid and bumps
 ====  ===========  ===========  ===================  ==============================  ==============
-VDD   56           50 um        8.24 mV (1.18%)      12.8 mV (1.82%)                 sign-off run 19
-VSS   56           50 um        18.2 mV (2.59%)      2.8 mV (0.41%)                  sign-off run 19
+VDD   56           50 um        8.24 mV (1.18%)      12.8 mV (1.82%)                 sign-off run 21
+VSS   56           50 um        18.2 mV (2.59%)      2.8 mV (0.41%)                  sign-off run 21
 ====  ===========  ===========  ===================  ==============================  ==============
 
 The drops of the controller's grid and of the block add, so the 3% of the
@@ -312,7 +312,7 @@ specification is shared between the levels. The block's share is its own
 drop as measured, and the rest is left to the controller. A controller that
 feeds the M9 straps less densely than the 50 um pitch must have the block's
 drop judged again. The block's power with the testbench's workload activity
-is 69.3 mW, of which the ten macros take 55.2 mW (sign-off run 19).
+is 69.3 mW, of which the ten macros take 55.2 mW (sign-off run 21).
 
 7 Memory change
 ===============
@@ -328,11 +328,11 @@ unchanged, as the testbench's workload shows below.
 =====================  ===========================  ============  ===============
 Figure                 Meaning                      Measured      Run
 =====================  ===========================  ============  ===============
-lookup_latency_cycles  Host lookup, at most 7       5 cycles      sign-off run 19
-lookup_rate_pct        Lookups and write-backs      99.99%        sign-off run 19
+lookup_latency_cycles  Host lookup, at most 7       5 cycles      sign-off run 21
+lookup_rate_pct        Lookups and write-backs      99.99%        sign-off run 21
                        per cycle, at least 99%
-passthrough_cycles     Pass-through, exactly 2      2 cycles      sign-off run 19
-destages_in_flight     At least ORDER_DEPTH (80)    80            sign-off run 19
+passthrough_cycles     Pass-through, exactly 2      2 cycles      sign-off run 21
+destages_in_flight     At least ORDER_DEPTH (80)    80            sign-off run 21
 =====================  ===========================  ============  ===============
 
 The memory set-up script ``scripts/memory_setup.tcl`` makes a run-time copy of
@@ -449,18 +449,18 @@ Sign-off does not judge a block's model against its layout either.
 9.2 Results
 -----------
 
-The results on the views of the run 19 database are listed below. The port
+The results on the views of the run 21 database are listed below. The port
 times that neither side has are those of the unread input bits, the two
 constant response bits, ``scan_en`` and the hold side of the resets.
 
 ==============================================================  ==================  ==================  ======
 Figure                                                          SS                  FF                  Run
 ==============================================================  ==================  ==================  ======
-Port times compared                                             2,205               2,205               run 19
-Port times in neither the model nor the layout                  245                 245                 run 19
-Largest difference of setup, hold and late clock-to-output      0.01 ps             0.01 ps             run 19
-Delay of the 10 fF held in the model's clock-to-output          up to 27.3 ps       up to 12.6 ps       run 19
-Early clock-to-output of the layout below the model's           up to 286 ps        up to 154 ps        run 19
+Port times compared                                             2,205               2,205               run 21
+Port times in neither the model nor the layout                  245                 245                 run 21
+Largest difference of setup, hold and late clock-to-output      0.01 ps             0.01 ps             run 21
+Delay of the 10 fF held in the model's clock-to-output          up to 27.3 ps       up to 12.6 ps       run 21
+Early clock-to-output of the layout below the model's           up to 286 ps        up to 153 ps        run 21
 ==============================================================  ==================  ==================  ======
 
 ``make test-handoff-check`` writes the slow model again with the driving

@@ -51,6 +51,8 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
                                    off
 19   grid ECO on run 16            signed off      +26.6      0           -3.8   0         0      21,167
 20   repair-scope ECO on run 16    signed off      +19.0      0           +2.4   0         0      21,167
+21   release: make signoff on a    routed, signed  +19.0      0           +2.4   0         0      21,167
+     clean checkout                off, PASS
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
@@ -61,7 +63,10 @@ route's. Run 15 times run 11 again and builds nothing. Runs 16 and 18 to
 ``make eco`` and ``make signoff`` from an empty build folder, and runs 16,
 18 and 20 were signed off without ``--record`` in folders of their own.
 Run 20 failed only on the pending rows of run 19's misses, which it had
-cleared (``run20_repair_eco.rst``). Run 17 is
+cleared (``run20_repair_eco.rst``). Run 21 is one ``make signoff`` on a
+clean checkout with an empty build folder, recorded with ``--record``,
+whose every stage reproduced runs 16 and 20; it gave SIGNOFF PASS and is
+release 1.0 (``release_1_0.rst``). Run 17 is
 the flow's estimate at placement, in an outline of its own. The DRC of
 run 18 was not reached, because that sign-off was stopped once its timing
 was read.
@@ -99,5 +104,8 @@ the runs that decided something are in this folder:
   run 16 and the grid ECO that was signed off (runs 18 and 19).
 - ``run20_repair_eco.rst``: the repair-scope ECO on run 16, which cleared
   run 19's three misses, and the cause of the memory-input hold buffers.
+- ``release_1_0.rst``: the release run, its verdicts, figures, own
+  scripts and hand-off views (run 21).
 
-``placement_timing.txt`` holds an excerpt of the stage report of run 6.
+``placement_timing.txt`` holds an excerpt of the stage report of run 6;
+``route_timing.txt`` and ``route_congestion.txt`` hold those of run 21.
