@@ -527,7 +527,8 @@ CLOCK_MODES      ?= func shift
 CLOCK_SPEF       ?=
 CLOCK_TEST_ODB   ?= $(RESULTS_DIR)/3_place.odb
 
-.PHONY: scan-shift test-scan-shift reset-x test-reset-x clock-report test-clock-report
+.PHONY: scan-shift test-scan-shift reset-x test-reset-x clock-report test-clock-report \
+        clock-branches test-clock-branches hold-report test-hold-report
 
 $(SCRIPT_DIR)/cells/asap7_wrappers.v: scripts/sim_cells.tcl $(KIT_VERILOG)/empty.v
 	tclsh scripts/sim_cells.tcl wrappers $(KIT_VERILOG) $@
@@ -638,6 +639,128 @@ test-clock-report:
 	@grep -q "no built clock tree" $(SCRIPT_DIR)/clock_test/clock/clock_func_slow.log \
 	     || { echo "test-clock-report: no tree was not the cause"; exit 1; }
 	@echo "test-clock-report: failed on the placed database, as it must"
+
+# ----------------------------------------------------------------------------
+# Clock arrival by branch
+# ----------------------------------------------------------------------------
+
+# Sign-off's SS.spef and FF.spef from CLOCK_SPEF_DIR, else the estimate
+# named by CLOCK_ESTIMATE (placement or global_route). A database without
+# global routes needs its guides in CLOCK_GUIDES for global_route. Each
+# corner's report has a list of its sinks beside it.
+CLOCK_SPEF_DIR   ?=
+CLOCK_ESTIMATE   ?= $(if $(CLOCK_SPEF_DIR),,placement)
+CLOCK_GUIDES     ?=
+BRANCH_DIR        = $(SCRIPT_DIR)/clock_branches
+
+clock-branches:
+	@test -f "$(CLOCK_ODB)" || { echo "clock-branches: no database '$(CLOCK_ODB)'"; exit 1; }
+	mkdir -p $(BRANCH_DIR)
+	for corner in slow:SS fast:FF; do \
+	    name=$${corner%:*}; tag=$${corner#*:}; \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=func CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=$$name \
+	    CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$$tag.spef) CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) \
+	    CLOCK_GUIDES=$(CLOCK_GUIDES) CLOCK_REPORT=$(BRANCH_DIR)/branches_$$name.rpt \
+	    CLOCK_DUMP=$(BRANCH_DIR)/branches_$$name.sinks PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(SCRIPT_OPENROAD) scripts/clock_branches.tcl > $(BRANCH_DIR)/branches_$$name.log 2>&1 \
+	        || { tail -5 $(BRANCH_DIR)/branches_$$name.log; exit 1; }; \
+	done
+	@cat $(BRANCH_DIR)/branches_slow.rpt $(BRANCH_DIR)/branches_fast.rpt
+
+# The placed database has no clock tree, so the branches must be refused.
+test-clock-branches:
+	@if $(MAKE) --no-print-directory clock-branches CLOCK_ODB=$(CLOCK_TEST_ODB) \
+	     SCRIPT_DIR=$(SCRIPT_DIR)/clock_branches_test; then \
+	     echo "test-clock-branches: the script passed a database without a tree"; exit 1; \
+	 fi
+	@grep -q "no built clock tree" $(SCRIPT_DIR)/clock_branches_test/clock_branches/branches_slow.log \
+	     || { echo "test-clock-branches: no tree was not the cause"; exit 1; }
+	@echo "test-clock-branches: failed on the placed database, as it must"
+
+# ----------------------------------------------------------------------------
+# Hold-repair cells
+# ----------------------------------------------------------------------------
+
+# Classes with their skew at the fast corner and the setup of their paths
+# at the slow one. An empty HOLD_SPEF_SLOW or HOLD_SPEF_FAST times that
+# corner on the flow's estimate.
+HOLD_ODB         ?= $(FINAL_DIR)/6_final.odb
+HOLD_SPEF_DIR    ?= $(SIGNOFF_DIR)/parasitics
+HOLD_SPEF_SLOW   ?= $(HOLD_SPEF_DIR)/SS.spef
+HOLD_SPEF_FAST   ?= $(HOLD_SPEF_DIR)/FF.spef
+HOLD_CORNERS     ?= fast slow
+
+hold-report:
+	@test -f "$(HOLD_ODB)" || { echo "hold-report: no database '$(HOLD_ODB)'"; exit 1; }
+	mkdir -p $(SCRIPT_DIR)/hold
+	rm -f $(SCRIPT_DIR)/hold/hold_cells_*.rpt
+	for corner in $(HOLD_CORNERS); do \
+	    HOLD_ODB=$(HOLD_ODB) HOLD_CORNER=$$corner HOLD_SDC=constraints/func.sdc \
+	    HOLD_SPEF_SLOW=$(HOLD_SPEF_SLOW) HOLD_SPEF_FAST=$(HOLD_SPEF_FAST) \
+	    HOLD_REPORT=$(SCRIPT_DIR)/hold/hold_cells_$$corner.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(SCRIPT_OPENROAD) scripts/hold_cells.tcl > $(SCRIPT_DIR)/hold/hold_cells_$$corner.log 2>&1 \
+	        || { cat $(SCRIPT_DIR)/hold/hold_cells_$$corner.rpt 2> /dev/null; \
+	             tail -5 $(SCRIPT_DIR)/hold/hold_cells_$$corner.log; exit 1; }; \
+	done
+	@for corner in $(HOLD_CORNERS); do \
+	    cat $(SCRIPT_DIR)/hold/hold_cells_$$corner.rpt; \
+	    grep -q "^RESULT PASS" $(SCRIPT_DIR)/hold/hold_cells_$$corner.rpt || exit 1; \
+	done
+
+# One hold cell's output is disconnected in a copy of the database, and the
+# report must fail on that cell. The cells are classified before any
+# timing, so the estimate serves.
+HOLD_TEST_DIR    ?= $(SCRIPT_DIR)/hold_test
+
+test-hold-report:
+	@test -f "$(HOLD_ODB)" || { echo "test-hold-report: no database '$(HOLD_ODB)'"; exit 1; }
+	mkdir -p $(HOLD_TEST_DIR)
+	rm -f $(HOLD_TEST_DIR)/cut.odb $(HOLD_TEST_DIR)/cut_cell.txt
+	SOURCE_ODB=$(HOLD_ODB) TARGET_ODB=$(HOLD_TEST_DIR)/cut.odb CUT_CELL=$(HOLD_TEST_DIR)/cut_cell.txt \
+	    $(SCRIPT_OPENROAD) tests/cases/hold_output_cut.tcl
+	@if $(MAKE) --no-print-directory hold-report HOLD_ODB=$(HOLD_TEST_DIR)/cut.odb HOLD_CORNERS=fast \
+	     HOLD_SPEF_FAST= SCRIPT_DIR=$(HOLD_TEST_DIR); then \
+	     echo "test-hold-report: the report passed a hold cell without a load"; exit 1; \
+	 fi
+	@grep -q "^FAIL $$(cat $(HOLD_TEST_DIR)/cut_cell.txt) has no load$$" $(HOLD_TEST_DIR)/hold/hold_cells_fast.rpt \
+	     || { echo "test-hold-report: the open cell $$(cat $(HOLD_TEST_DIR)/cut_cell.txt) was not the cause"; exit 1; }
+	@echo "test-hold-report: failed on $$(cat $(HOLD_TEST_DIR)/cut_cell.txt), as it must"
+
+# ----------------------------------------------------------------------------
+# Area and power by group
+# ----------------------------------------------------------------------------
+
+# Standard-cell area and power of the final layout by group, held to the
+# last sign-off's figures. Outside CI, after make signoff.
+COST_DEF         ?= $(FINAL_DIR)/6_final.def
+COST_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+COST_CONFIG      := signoff/snapshot_engine.toml
+
+# $(1) power table, $(2) report
+define cost_breakdown_run
+$${PYTHON_EXE:-python3} scripts/cost_breakdown.py --def $(COST_DEF) --lef $(PLATFORM_DIR)/lef/*.lef \
+	    --power $(1) --figures $(COST_SIGNOFF_DIR)/report.json --config $(COST_CONFIG) > $(2)
+endef
+
+.PHONY: cost-breakdown test-cost-breakdown
+
+cost-breakdown:
+	mkdir -p $(SCRIPT_DIR)/cost
+	$(call cost_breakdown_run,$(COST_SIGNOFF_DIR)/power/instances.tsv,$(SCRIPT_DIR)/cost/cost_breakdown.rpt); \
+	    status=$$?; cat $(SCRIPT_DIR)/cost/cost_breakdown.rpt; exit $$status
+
+# The first instance of the power table is renamed in a copy, so the
+# breakdown must fail on it.
+test-cost-breakdown:
+	mkdir -p $(SCRIPT_DIR)/cost_test
+	sed '2s/^[^[:space:]]*/renamed_instance/' $(COST_SIGNOFF_DIR)/power/instances.tsv \
+	    > $(SCRIPT_DIR)/cost_test/instances.tsv
+	@if $(call cost_breakdown_run,$(SCRIPT_DIR)/cost_test/instances.tsv,$(SCRIPT_DIR)/cost_test/cost_breakdown.rpt); then \
+	     echo "test-cost-breakdown: the breakdown passed a renamed instance"; exit 1; \
+	 fi
+	@grep -q "^FAIL power table instance renamed_instance is not in the DEF$$" $(SCRIPT_DIR)/cost_test/cost_breakdown.rpt \
+	     || { echo "test-cost-breakdown: the renamed instance was not the cause"; exit 1; }
+	@echo "test-cost-breakdown: failed on the renamed instance, as it must"
 
 # ============================================================================
 # Continuous integration
