@@ -176,8 +176,7 @@ placement-image: $(STAMP_DIR)/place.done
 CORNERS        := slow fast
 ORFS_CORNERS    = $(ORFS) CORNERS="$(CORNERS)"
 CTS_INPUTS     := flow/snapshot_engine/clock.tcl flow/snapshot_engine/post_cts.tcl \
-                  flow/snapshot_engine/clock_balance.tcl flow/snapshot_engine/scan_reorder.tcl \
-                  flow/snapshot_engine/port_registers.tcl \
+                  flow/snapshot_engine/scan_reorder.tcl \
                   constraints/snapshot_engine.sdc
 
 .PHONY: cts
@@ -200,7 +199,8 @@ global-route: $(STAMP_DIR)/global_route.done
 route: $(STAMP_DIR)/route.done
 
 $(STAMP_DIR)/global_route.hash: FORCE $(STAMP_DIR)/cts.done
-	$(call hash_inputs,global_route,flow/snapshot_engine/global_route.tcl flow/snapshot_engine/parasitics.tcl $(STAMP_DIR)/cts.done,,Global)
+	$(call hash_inputs,global_route,flow/snapshot_engine/global_route.tcl flow/snapshot_engine/parasitics.tcl \
+	    flow/snapshot_engine/post_global_route.tcl flow/snapshot_engine/leaf_balance.tcl $(STAMP_DIR)/cts.done,,Global)
 
 $(STAMP_DIR)/global_route.done: $(STAMP_DIR)/global_route.hash $(STAMP_DIR)/cts.done
 	rm -f $(RESULTS_DIR)/5_* $(RESULTS_DIR)/6_*

@@ -19,7 +19,9 @@ cases S1 to S5, which are fixed in *Snapshot engine: interface
 specification*. Later changes to the architecture get the same review.
 Case C1 was found by sign-off run 14 and not by a review, and its fix
 changes only how the merge stage is built, so the loop, its bypasses and
-the latency stay as reviewed.
+the latency stay as reviewed. The plan of release 1.1 (clock tree and hold
+recovery) was read once against the records of release 1.0, which gave
+cases H1 to H5.
 
 The findings are listed below. Testbench runs are named as given to
 ``+test=``, the Murphi models are run by ``make model``, and flow and
@@ -154,3 +156,33 @@ sign-off runs are named by their record under ``runs/``.
      - Serious
      - One copy of the selects for each of the 16 ways, each driving the 32 bits of its own way and kept through synthesis (*Snapshot engine: plan*, section 3.4). A second way, compares on each candidate row, was placed and not kept (``runs/run17_merge_select.rst``).
      - ``same_set`` (bench on the new RTL), ``runs/run16_full_pass.rst``, sign-off of release run 21
+   * - H1
+     - Release 1.0's worst hold at FF is +2.4 ps on the input ``hw_data[24]``, whose capture register is already inside the port window. Taking the 16 ps hold margin off every class would take it off the input ports too, and their hold at FF would fall.
+     - Serious
+     - The margin is set by class from the gap between the flow's estimate and sign-off at FF, measured on release 1.0: 4.2 ps covers 99% of the scan inputs, 7.6 ps the memory inputs and 2.5 ps the input ports, where the estimate is pessimistic. The flow repairs at 8 ps. Leaves with registers behind input ports are aimed 10 ps before the mean, so that the inputs need less hold (*Snapshot engine: plan*, section 5.4).
+     - ``runs/run22_clock_measurements.rst`` (gap by class). Sign-off hold at FF and ``make hold-report`` on the 1.1 release run, not yet made
+   * - H2
+     - Removing the root delay chain lowers the mean clock arrival, and subtrees below the table gates raise it, so the pin windows published in the integration notes (inputs up to 849 ps after the ``clk`` edge) would move.
+     - Serious
+     - The tree is built to release 1.0's mean arrival of 289.2 ps at SS within 10 ps. On the global-route estimate, which is 28.7 ps late on average, that is 318 ps within 10 ps. A larger move is stated as an interface change.
+     - ``make clock-report`` of the 1.1 release run, not yet made. The trials of ``runs/run23_clock_trials.rst`` read 293 to 302 ps on the global-route estimate, 6 to 15 ps below the gate
+   * - H3
+     - Trees below the ordering table's gates overflowed global routing in run 7, because each entry's flip-flops are spread over the table by the bit-sliced logic and every subtree put its buffers at the table's centre.
+     - Serious
+     - Every gate but the AXI4-Lite one is copied by location, one copy for each group of at most 20 flip-flops within 40 um, placed among them and driving them directly, so no subtree exists. The table takes 440 gates instead of 1,133 at a span of 16 um.
+     - Global route of trials d to l in ``runs/run23_clock_trials.rst``: no overflow, 481,475 um of wire
+   * - H4
+     - Bounded goals on cell area and power in the sign-off configuration would keep a block that meets every limit from SIGNOFF PASS and from release when a cost target is missed.
+     - Minor
+     - ``cell_area_um2`` and ``power_mw`` are goals without bounds in the project's configuration. Sign-off computes and records them and fails nothing on them, and they are judged in the release record.
+     - ``signoff run --only placement,goals`` on the 1.0 database: ``note: cell_area_um2 = 5887.6, with no bound``
+   * - H5
+     - The flow's clock estimate differs from extraction by 14 to 23 ps per branch (run 15), so a 30 ps port window or a 60 ps skew judged on the flow's view passes or fails on the estimate's error.
+     - Serious
+     - The gap is measured by branch on release 1.0 at both estimates and both corners, and the gates at the tree and at global route are the targets less that gap, each naming the figure that sets it (*Snapshot engine: plan*, section 5.4).
+     - ``runs/run22_clock_measurements.rst``
+   * - H6
+     - Minor finding of the same reading: "no hold cell on the ten worst setup paths" is met as soon as merge-loop paths fill the ten, whatever the hold cells do elsewhere.
+     - Minor
+     - The target is no hold cell on a path with less than 50 ps of setup slack at SS, counted by ``make hold-report`` (32 such cells in release 1.0).
+     - ``runs/run22_clock_measurements.rst``. The 1.1 release run, not yet made

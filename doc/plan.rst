@@ -259,10 +259,8 @@ that followed the divided clock would make ``axi_clk`` rise a core cycle late
 and use up the AXI4-Lite budget. Counters, sticky status and interrupt causes
 are kept on ``clk``, so that no one-cycle event is missed in either phase,
 and an action written over AXI4-Lite reaches ``clk`` as one core-cycle pulse.
-The SRAM clock pins hang on the register tree, not on a macro tree. The
-ordering table's 160 entry gates drive their flip-flops without a tree
-below them, the tag gates at ICGx4, because each entry's flip-flops are
-spread over the whole table.
+The SRAM clock pins hang on the register tree, not on a macro tree, and
+no clock gate has a tree below it (section 5.4).
 
 5.2 Resets
 ----------
@@ -292,6 +290,89 @@ leaves it free. OpenSTA passes no edge through an ASAP7 clock gate whose test
 enable is held at 1, so with ``scan_en`` held the flow would leave the gated
 registers untimed in shift and repair none of their hold paths, which
 sign-off then times.
+
+5.4 Clock tree
+--------------
+
+The clock port feeds two trees that the tree builder makes from one root:
+a register tree, whose sinks are the free flip-flops, and a gate tree,
+whose sinks are the clock gates. Every gate except the AXI4-Lite gate is
+copied by location. Its flip-flops are split into groups of at most 20
+within 40 um (half perimeter), and each group is driven directly by a copy
+of the gate placed at its centre, so that no tree hangs below a gate. A
+group of more than eight flip-flops gets an ICGx4, a smaller one an ICGx2.
+The copies share the gate's enable and test enable, so the function is
+unchanged. The AXI4-Lite gate keeps a small tree of its own, because
+``axi_clk`` is defined at its output. The memories' clock pins are taken
+off the clock net before the tree is built, since the tree builder would
+give them a tree of their own well ahead of the registers, and each is
+hung on a copy of the nearest leaf buffer afterwards. The gates are listed
+below with their count after copying on the placement of release 1.0.
+
+==========================  ============  ============  ==========================
+Gate                        Flip-flops    Gates after   Spread of the flip-flops
+==========================  ============  ============  ==========================
+Ordering table, key         80 x 14       80            about 12 by 6 um
+Ordering table, tag         80 x 26       360           about 100 um (half perim.)
+Set pipeline rows           3 x 512       101           the directory field
+Pass-through stages         2 x 576       64            west and east columns
+Command queue entries       7 x 40        30            south strip
+Response queue entries      7 x 40        14            north strip
+==========================  ============  ============  ==========================
+
+A tag entry's flip-flops are spread because the placer follows the
+bit-sliced read logic of the table. Trees built below such gates put all
+their buffers at the table's centre and overflowed global routing there
+(run 7), and release 1.0 drove them through 663 local buffers instead.
+Copies need no buffer below the gate, and their clock pins are balanced
+against the free registers by the tree builder like any sink. With a span
+of 16 um the table took 1,133 gates, with 40 um 440. The gate tree is
+clustered ten gates to a leaf buffer within 30 um, because clusters of 20
+overloaded the leaf that fed the row gates' copies.
+
+The tree builder balances on the placement estimate, which missed the
+routed detours of the register tree's trunk by up to 58 ps in release 1.0.
+After global routing the tree is therefore measured on the routed estimate
+and corrected once from the top down (``leaf_balance.tcl``): root buffers
+first raise the whole tree towards the gate's mean of 318 ps, then a
+subtree whose every leaf is more than 20 ps late gets a copy of the buffer
+that drives it, and one whose every leaf is more than 15 ps early gets
+delay buffers ahead of it. Leaves with registers behind input ports aim
+10 ps before the mean. An input changes
+no earlier than the mean clock arrival, so each picosecond that its capture
+register is clocked later must be paid in hold buffers, and in release 1.0
+the pass-through's first stage, 16 ps after the mean, carried 1,192 of them.
+Hold is repaired once, after that balance, and no port register is delayed
+by a buffer of its own.
+
+The targets are judged on sign-off's extraction of the release run. The
+flow sees the tree through its estimates, whose gap to extraction was
+measured on release 1.0 (``runs/run22_clock_measurements.rst``), and each
+stage is judged against a gate that is the target less that gap, as
+listed below for the slow corner.
+
+===============================  ============  ================================  =============
+Figure                           Target        Gap of the global-route estimate  Gate there
+===============================  ============  ================================  =============
+Skew of ``clk``                  60 ps         branch means 22.6 to 36.0 ps      47 ps
+Mean arrival of all registers    289 +/- 10    all sinks +28.7 ps                318 +/- 10 ps
+Port registers from the mean     30 ps         branch means 22.6 to 36.0 ps      17 ps
+Hold-repair cells                2,000         ECO adds about 20                 1,950
+Of them on scan inputs           500           ECO adds about 2                  490
+===============================  ============  ================================  =============
+
+The skew and port gates take off the spread of the gap between branches
+(13.4 ps), since a gap common to all sinks moves no sink against another.
+The clock-tree stage reads 12.6 ps less skew than extraction at SS, so its
+gate for skew is the same 47 ps.
+
+The hold margin of repair is set by class from the gap between the
+global-route estimate and sign-off at FF. The resizer takes one margin for
+all endpoints, so 8 ps is used: it covers 99% of the gap of the scan
+inputs (4.2 ps), the memory inputs (7.6 ps) and the input ports (2.5 ps).
+The functional endpoints need 9.9 ps at the 99th percentile and 11.4 ps at
+most, and the routed ECO, which times with the extraction, repairs the few
+that the 8 ps leaves. Release 1.0 used 16 ps for every class.
 
 6 Floorplan
 ===========

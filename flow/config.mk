@@ -113,18 +113,25 @@ export CTS_BUF_LIST             = BUFx12f_ASAP7_75t_L
 # than 35 um (trials on the run 11 placement), so none are given.
 export SKIP_CTS_REPAIR_TIMING   = 1
 
-# Hold is repaired 16 ps past the SDC's 8 ps uncertainty. On run 11 the
-# flow's estimate of the skew between the gated and the free branches was
-# up to 15.8 ps smaller than sign-off's extraction at the fast corner
-# (runs/run15_correlation.rst), and the data paths agreed within 2 ps.
-export HOLD_SLACK_MARGIN        = 16
+# Hold is repaired 8 ps past the SDC's 8 ps uncertainty, once, at global
+# route. On release 1.0 the global-route estimate of hold at FF was within
+# 4.2 ps of sign-off on 99% of the scan inputs, 7.6 ps on the memory
+# inputs and 2.5 ps on the input ports, and 9.9 ps on the functional
+# endpoints, which the routed ECO repairs with sign-off's extraction
+# (runs/run22_clock_measurements.rst). The resizer takes one margin.
+export HOLD_SLACK_MARGIN        = 8
 
 # ============================================================================
 # Global route
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL     = $(BLOCK_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR      = 1
+
+# The clock leaves are balanced on the routed estimate before any repair,
+# so the stage's own repair is replaced by post_global_route.tcl.
+export SKIP_INCREMENTAL_REPAIR  = 1
 
 # A few overflowed edges are left to the detailed router instead of
 # stopping the stage. The congestion report is read after every run.

@@ -53,6 +53,12 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
 20   repair-scope ECO on run 16    signed off      +19.0      0           +2.4   0         0      21,167
 21   release: make signoff on a    routed, signed  +19.0      0           +2.4   0         0      21,167
      clean checkout                off, PASS
+22   run 21 measured by branch     no layout       --         --          --     --        --     21,167
+     and class
+23   gate copies on the run 21     clock tree      +47.0      0           --     --        --     21,167
+     placement, trials a to e
+24   subtree balance at global     global route    +48.3      0           -64.8  0         --     21,167
+     route, trials f to o
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
@@ -66,7 +72,10 @@ Run 20 failed only on the pending rows of run 19's misses, which it had
 cleared (``run20_repair_eco.rst``). Run 21 is one ``make signoff`` on a
 clean checkout with an empty build folder, recorded with ``--record``,
 whose every stage reproduced runs 16 and 20; it gave SIGNOFF PASS and is
-release 1.0 (``release_1_0.rst``). Run 17 is
+release 1.0 (``release_1_0.rst``). Run 22 measures run 21 and builds
+nothing. Runs 23 and 24 are trials of the 1.1 clock tree on run 21's
+placement, each stage in a build folder of its own, and their figures are
+the flow's own at the last stage reached. Run 17 is
 the flow's estimate at placement, in an outline of its own. The DRC of
 run 18 was not reached, because that sign-off was stopped once its timing
 was read.
@@ -106,6 +115,12 @@ the runs that decided something are in this folder:
   run 19's three misses, and the cause of the memory-input hold buffers.
 - ``release_1_0.rst``: the release run, its verdicts, figures, own
   scripts and hand-off views (run 21).
+- ``run22_clock_measurements.rst``: where the skew and the hold cells of
+  release 1.0 come from, and the gap of the flow's estimates by branch and
+  by class.
+- ``run23_clock_trials.rst``: the copied clock gates and the balance at
+  global route of release 1.1, judged at the tree and at global route
+  (runs 23 and 24).
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6;
 ``route_timing.txt`` and ``route_congestion.txt`` hold those of run 21.

@@ -4,13 +4,13 @@
 # ============================================================================
 
 # Registers reached from a data input port, or reaching an output port,
-# through logic only. The scan chains' ends count, since their ports have
+# through logic only, or those of one direction. The scan chains' ends count, since their ports have
 # budgets in both modes. The clock and scan_en, which is held in the
 # functional mode, are left out. The resets are kept, as their
 # synchronizers may count as port registers.
-proc port_registers {block} {
+proc port_registers {block {directions {INPUT OUTPUT}}} {
     set found [dict create]
-    foreach direction {INPUT OUTPUT} {
+    foreach direction $directions {
         set queue {}
         foreach bterm [$block getBTerms] {
             set name [$bterm getName]

@@ -1,0 +1,44 @@
+# ============================================================================
+# post_global_route.tcl
+# Clock leaf balance, then repair on the routed estimate
+# ============================================================================
+
+# The stage's own repair is skipped (SKIP_INCREMENTAL_REPAIR), because the
+# clock leaves are balanced first and hold is repaired against them.
+source $::env(BLOCK_DIR)/leaf_balance.tcl
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# ----------------------------------------------------------------------------
+# Setup and hold at both corners
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+
+# Hold repair keeps 10 ps of setup slack, not the 45 ps margin of setup
+# repair. With that margin it kept 17 of its buffers and left -64.8 ps at
+# global route, since the setup slack there was +48.3 ps.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The stage wrote its guides before this hook.
+write_guides $::env(RESULTS_DIR)/route.guide
