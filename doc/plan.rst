@@ -342,8 +342,10 @@ delay buffers ahead of it. Leaves with registers behind input ports aim
 no earlier than the mean clock arrival, so each picosecond that its capture
 register is clocked later must be paid in hold buffers, and in release 1.0
 the pass-through's first stage, 16 ps after the mean, carried 1,192 of them.
-Hold is repaired once, after that balance, and no port register is delayed
-by a buffer of its own.
+No port register is delayed by a buffer of its own. Hold is repaired after
+the tree, as in release 1.0, and again after the balance. Repaired at
+global route alone it kept 17 of its buffers, because the setup slack there
+is close to the repair's setup margin (run 24).
 
 The targets are judged on sign-off's extraction of the release run. The
 flow sees the tree through its estimates, whose gap to extraction was

@@ -113,12 +113,13 @@ export CTS_BUF_LIST             = BUFx12f_ASAP7_75t_L
 # than 35 um (trials on the run 11 placement), so none are given.
 export SKIP_CTS_REPAIR_TIMING   = 1
 
-# Hold is repaired 8 ps past the SDC's 8 ps uncertainty, once, at global
-# route. On release 1.0 the global-route estimate of hold at FF was within
-# 4.2 ps of sign-off on 99% of the scan inputs, 7.6 ps on the memory
-# inputs and 2.5 ps on the input ports, and 9.9 ps on the functional
-# endpoints, which the routed ECO repairs with sign-off's extraction
-# (runs/run22_clock_measurements.rst). The resizer takes one margin.
+# Hold is repaired 8 ps past the SDC's 8 ps uncertainty, after the tree
+# and again at global route. On release 1.0 the global-route estimate of
+# hold at FF was within 4.2 ps of sign-off on 99% of the scan inputs,
+# 7.6 ps on the memory inputs, 2.5 ps on the input ports and 9.9 ps on the
+# functional endpoints, which the routed ECO repairs with sign-off's
+# extraction (runs/run22_clock_measurements.rst). The resizer takes one
+# margin.
 export HOLD_SLACK_MARGIN        = 8
 
 # ============================================================================

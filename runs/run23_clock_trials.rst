@@ -83,8 +83,11 @@ l      k with the copy halfway to the subtree              108.4 to 72.2        
 m      l with two rounds                                   108.4, 72.2, 154.1   stopped
 n      l, one root buffer first, target 318 ps             112.4 to 70.7        36 delay buffers,
                                                                                 1 copy
-o      n, hold repair keeping 10 ps of setup slack         108.4 to 70.7        hold repair slow,
-                                                                                stopped
+o      n, hold repair keeping 10 ps of setup slack         108.4 to 70.7        hold repair kept 17
+                                                                                buffers again
+p      o, hold repaired at the tree stage as in 1.0        118.1 to 84.5        3,614 hold buffers
+                                                                                at the tree, 142 at
+                                                                                global route
 =====  ==================================================  ===================  ====================
 
 Three faults of the tools were found on the way. Edits made in the
@@ -119,8 +122,41 @@ With the stage's setup margin of 45 ps, hold repair in trial l found
 2,706 endpoints short and kept 17 buffers (RSZ-0064, -64.8 ps left),
 because the setup slack at global route was +48.3 ps and hold buffers
 would have taken it under the margin. In release 1.0 hold was repaired at
-the tree stage, where the placement estimate left more setup slack, so
-trial o repairs hold with 10 ps of setup slack kept.
+the tree stage, where the placement estimate left more setup slack. Trial
+o kept 10 ps of setup slack in its hold repair instead, and ended the same
+way: 2,561 endpoints short, the total brought from -48.6 ns to -0.46 ns
+in 2,620 iterations, and then 17 buffers kept and -63.5 ps left
+(RSZ-0064). Its worst endpoints throughout were the AXI4-Lite scan inputs
+of the next paragraph. Trial p repairs hold at the tree stage again, as
+release 1.0 did, and at global route after the balance. The tree stage
+found 2,637 endpoints short and inserted 3,614 hold buffers (release 1.0:
+4,208 and 5,069), and global route 117 and 142 more, which ended at +45.9
+ps of setup and +8.0 ps of hold on the flow's view. Its 3,756 hold cells
+are 40% fewer than release 1.0's 6,234 at the same stage, but nearly
+twice the 1,950 of the gate, and the hold buffers of the tree stage left
+the balance 84.5 ps instead of 72.2 ps.
+
+The hold cells of trial p are counted by class below (``make
+hold-report`` on its global-route database, at FF on the global-route
+estimate) beside those of release 1.0 at the end (run 22).
+
+=============  ============  =======  ==========================
+Class          Release 1.0   Trial p  Skew at FF, median/p90/max
+=============  ============  =======  ==========================
+Input port     1,358         1,273    11.5 / 15.2 / 16.7
+Output port    6             0        --
+Scan input     2,187         983      2.2 / 16.2 / 55.4
+Memory input   480           445      14.3 / 25.8 / 31.2
+Functional     2,223         1,055    15.7 / 38.1 / 56.3
+All            6,254         3,756
+=============  ============  =======  ==========================
+
+The scan and functional cells fell by more than half, with the narrower
+tree and the 8 ps margin. The input ports did not: 1,153 of their cells
+are still on ``dma_in``, because the tree stage repaired hold before the
+balance aimed those leaves 10 ps early, and those paths now have 26.1 ps
+of hold slack at worst. The early aim must act before the first hold
+repair.
 
 Hold repair in trial i found 2,583 endpoints short at its 8 ps margin,
 against 4,208 at the tree stage of release 1.0, and brought the total
@@ -138,12 +174,30 @@ flow has them, the generated ``axi_clk`` takes the slow corner's latency
 up to its gate at the fast corner too, so the flow sees 129 ps of hold
 that sign-off does not. The flow of release 1.0 had the same view.
 
-3 Not checked
+3 Next steps
+============
+
+- Give the flow a view of ``axi_clk`` that holds at both corners, such as
+  ``clk`` passed through the AXI4-Lite gate with the two-cycle relations
+  of the generated clock written as flow-only exceptions, so that hold
+  repair neither chases the 129 ps that sign-off does not see nor skips
+  the AXI4-Lite launches.
+- Aim the input-port leaves early, and balance, before the first hold
+  repair, so that the pass-through's inputs are not repaired for a clock
+  that the balance then moves.
+- Balance the tree in finer steps than a buffer level or a delay buffer
+  of 20 ps, for example by resizing leaf drivers, and only where the
+  edit leaves the nets above unchanged.
+- Route the first trial that meets the global-route gates, and measure
+  the gap of the new tree against extraction, since run 22's gaps belong
+  to the tree of release 1.0.
+
+4 Not checked
 =============
 
 - No trial was routed, extracted or signed off, so no figure here is
   sign-off's. The gaps of run 22 were measured on the tree of release 1.0.
-- The hold cells of the new tree were not counted by class, since no
-  trial finished its hold repair.
+- The hold cells were counted on the global-route estimate of trial p
+  alone, at FF only.
 - The AXI4-Lite registers were left out of the balance until trial j, and
   the flow's view of ``axi_clk`` at FF was not corrected.

@@ -131,17 +131,18 @@ source $::env(BLOCK_DIR)/scan_reorder.tcl
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Setup repair at both corners
+# Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
 
 # The platform bars every xp cell, the HB delay cells too. Without them
 # hold repair ran out of buffers (RSZ-0060 at 6,930), so they are freed.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Hold is left to global route, where the clock leaves are balanced on
-# the routed estimate first (global_route.tcl).
+# Hold is repaired here as well as after the balance at global route.
+# Repaired at global route alone, it kept 17 of its buffers and left
+# -63.5 ps there (runs/run23_clock_trials.rst, trial o).
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,7 +4,7 @@
 # ============================================================================
 
 # The stage's own repair is skipped (SKIP_INCREMENTAL_REPAIR), because the
-# clock leaves are balanced first and hold is repaired against them.
+# clock leaves are balanced first and hold is repaired again against them.
 source $::env(BLOCK_DIR)/leaf_balance.tcl
 
 # ----------------------------------------------------------------------------
@@ -28,8 +28,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 # Hold repair keeps 10 ps of setup slack, not the 45 ps margin of setup
-# repair. With that margin it kept 17 of its buffers and left -64.8 ps at
-# global route, since the setup slack there was +48.3 ps.
+# repair, because the setup slack at global route is close to that margin
+# (+48.3 ps in run 24, trial l).
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
 global_route -start_incremental

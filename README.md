@@ -32,7 +32,54 @@ PASS (27 checks passed), and `signoff run signoff/snapshot_engine.toml
 the record among them). The project's own scripts passed on it, and the
 hand-off views were built from it (`runs/release_1_0.rst`).
 
-## Targets and results
+## Release 1.1, in progress
+
+Release 1.1 rebuilds the clock tree so that hold repair has little left to
+do, with the specification's targets and the frozen outline unchanged. Its
+own targets, on the release run's sign-off: `clk` skew at most 60 ps at SS
+(1.0: 107.1 ps), the mean clock arrival within 10 ps of 1.0's 289.2 ps,
+port registers within 30 ps of it, hold at FF on the inputs no worse than
++2.4 ps, at most 2,000 hold-repair cells with at most 500 on scan inputs,
+none on a path under 50 ps of setup slack, cell area at most 5,600 um2
+and power below 69.3 mW. It is not released, and the block signed off
+is still release 1.0 (tag `v1.0`).
+
+Measured so far on the 1.0 database (`runs/run22_clock_measurements.rst`):
+the skew is set by the ordering table's early flip-flops and by one branch
+of the free-register tree whose trunk was routed about 57 um longer than
+its Steiner estimate; the 6,254 hold cells are 1,358 on input ports (1,192
+on the pass-through's first stage, clocked 16 ps after the mean), 2,187
+on scan inputs, 480 on memory inputs, 2,223 functional and 6 on outputs;
+and the flow's global-route estimate is 23 to 36 ps late by branch
+against sign-off's extraction.
+
+The planned tree (*Snapshot engine: plan*, section 5.4) copies every clock
+gate but the AXI4-Lite one among its flip-flops, so that no tree hangs
+below a gate, and balances the subtrees on the global-route estimate. It
+has been judged only at the tree and at global route, on the placement of
+release 1.0 (`runs/run23_clock_trials.rst`), in the flow's own view:
+
+| Figure | Release 1.0 | Best 1.1 trial | Gate for routing |
+|---|---|---|---|
+| `clk` skew at the tree (placement estimate) | 94.5 ps (run 22) | 51.1 ps (run 23, trial d) | 47 ps |
+| `clk` skew at global route | 117.3 ps (run 22) | 72.2 ps (run 24, trial l) | 47 ps |
+| Mean arrival at global route | 318.0 ps (run 22) | 297 to 302 ps (run 24) | 318 +/- 10 ps |
+| Hold cells after the tree stage | 5,069 (run 21) | 3,614 (run 24, trial p) | |
+| Hold cells at global route | 6,234 (run 22) | 3,756 (run 24, trial p) | 1,950 |
+
+Of trial p's 3,756 hold cells, 983 are on scan inputs (1.0: 2,187) and
+1,153 still on `dma_in`, repaired at the tree stage before the balance
+aimed those leaves early. No trial met the gates, so none was routed and
+no 1.1 figure is sign-off's. The open causes are the routed detours, which
+the balance corrects only coarsely; hold repair at global route alone,
+which kept only 17 of its buffers, so that hold is still repaired at the
+tree stage before the balance; and the flow's two-corner view of
+`axi_clk`, which shows 129 ps of hold at FF that sign-off does not see.
+`flow/` holds this tree, so `make signoff` on this revision builds the
+1.1 trial, whose skew and hold cells are not closed; release 1.0 is
+rebuilt from its tag.
+
+## Targets and results of release 1.0
 
 The targets are the specification's. Each figure names the run that made
 it, and runs are listed in `runs/runs.rst`. Run 21 is the release run
@@ -61,7 +108,7 @@ sign-off's, with extracted parasitics, unless the row says otherwise.
 | Withdrawn fakeram_256x128 | none | none in the platform copy, netlists, databases or GDS | `make check-withdrawn` in run 21 |
 | Size | about 27,000 cells at synthesis (50,000 planned, as a ceiling) | 26,455 cells at synthesis, 36,175 placed, ORDER_DEPTH 80 | sign-off run 21 |
 
-## State
+## State of release 1.0
 
 The block is signed off: `make signoff` of run 21 gave SIGNOFF PASS with
 27 checks passed and none open; lock, frozen, antenna, rebuilt, levels,
@@ -126,6 +173,7 @@ Icarus Verilog, KLayout and tclsh, and rumur for the protocol models.
 | `make bump-sources` | Prints the sign-off configuration's supply feed points for the M9 straps of the final database |
 | `make model` | The two Murphi models (outside CI) |
 | `make check-withdrawn`, `make check-floorplan`, `make scan-shift`, `make reset-x`, `make clock-report` | The project's own checks: memory change, floorplan targets, scan chains, four-state reset, clock skew and insertion |
+| `make clock-branches`, `make hold-report`, `make cost-breakdown` | Clock arrival by tree branch, hold-repair cells by class with their skew and setup slack, and area and power by group; outside CI, each with a `test-` target that must fail on a bad input |
 
 ## Contents
 
