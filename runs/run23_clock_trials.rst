@@ -42,7 +42,7 @@ tree in whole levels: up one level the pass-through's second stage was
 still 113.7 ps late, and one level further it was 99.0 ps early. Copying
 every gate removed the subtrees and with them that problem. Trial d read
 51.1 ps of skew at the tree, against 94.5 ps for release 1.0 in the same
-view, with every branch mean within 277 to 295 ps, and the port registers
+view, with every branch mean of ``clk`` within 276 to 295 ps, and the port registers
 within 20.1 ps of the mean. Its global route read 112.3 ps, because one
 leaf buffer of the gate tree drove 20 copies of the row gates. Trial e
 clusters ten gates to a leaf buffer.
