@@ -344,8 +344,8 @@ register is clocked later must be paid in hold buffers, and in release 1.0
 the pass-through's first stage, 16 ps after the mean, carried 1,192 of them.
 No port register is delayed by a buffer of its own. Hold is repaired after
 the tree, as in release 1.0, and again after the balance. Repaired at
-global route alone it kept 17 of its buffers, because the setup slack there
-is close to the repair's setup margin (run 24).
+global route alone it left 64.8 ps short on AXI4-Lite scan inputs, whose
+hold the flow misreads at FF with both corners loaded (run 24).
 
 The targets are judged on sign-off's extraction of the release run. The
 flow sees the tree through its estimates, whose gap to extraction was

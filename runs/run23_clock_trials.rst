@@ -78,13 +78,14 @@ i      h with one round, changed nets routed               108.4 to 82.8        
 j      i with two rounds and the AXI4-Lite leaves          108.4, 82.8, 90.0    stopped
 k      i, late subtrees under a copy of their driver       --                   GRT-0116
 l      k with the copy halfway to the subtree              108.4 to 72.2        78 delay buffers,
-                                                                                25 copies, hold
-                                                                                repair kept 17
+                                                                                25 copies, 2,931
+                                                                                hold cells, -64.8
+                                                                                ps of hold left
 m      l with two rounds                                   108.4, 72.2, 154.1   stopped
 n      l, one root buffer first, target 318 ps             112.4 to 70.7        36 delay buffers,
                                                                                 1 copy
-o      n, hold repair keeping 10 ps of setup slack         108.4 to 70.7        hold repair kept 17
-                                                                                buffers again
+o      n, hold repair keeping 10 ps of setup slack         108.4 to 70.7        -63.5 ps of hold
+                                                                                left
 p      o, hold repaired at the tree stage as in 1.0        118.1 to 84.5        3,614 hold buffers
                                                                                 at the tree, 142 at
                                                                                 global route
@@ -118,23 +119,24 @@ arrives 297 to 302 ps on the estimate, 16 to 21 ps under the gate of
 318 ps, and one root buffer did not raise it, since the balance then
 delayed fewer leaves.
 
-With the stage's setup margin of 45 ps, hold repair in trial l found
-2,706 endpoints short and kept 17 buffers (RSZ-0064, -64.8 ps left),
-because the setup slack at global route was +48.3 ps and hold buffers
-would have taken it under the margin. In release 1.0 hold was repaired at
-the tree stage, where the placement estimate left more setup slack. Trial
-o kept 10 ps of setup slack in its hold repair instead, and ended the same
-way: 2,561 endpoints short, the total brought from -48.6 ns to -0.46 ns
-in 2,620 iterations, and then 17 buffers kept and -63.5 ps left
-(RSZ-0064). Its worst endpoints throughout were the AXI4-Lite scan inputs
-of the next paragraph. Trial p repairs hold at the tree stage again, as
+Hold repair in trial l found 2,706 endpoints short and ended with 2,931
+hold cells in the database and -64.8 ps left (RSZ-0064) on the AXI4-Lite
+scan inputs of the next paragraph. The stage's closing message reads
+"Inserted 17 hold buffers", which counts only its last pass, so the
+cells were counted in the database. Trial o kept 10 ps of setup slack in
+its hold repair rather than the 45 ps margin of setup repair, and ended
+the same way: 2,561 endpoints short, the total brought from -48.6 ns to
+-0.46 ns, and -63.5 ps left on the same endpoints. Its database was
+replaced by trial p's before its cells were counted. Trial p repairs hold at the tree stage again, as
 release 1.0 did, and at global route after the balance. The tree stage
 found 2,637 endpoints short and inserted 3,614 hold buffers (release 1.0:
 4,208 and 5,069), and global route 117 and 142 more, which ended at +45.9
 ps of setup and +8.0 ps of hold on the flow's view. Its 3,756 hold cells
-are 40% fewer than release 1.0's 6,234 at the same stage, but nearly
-twice the 1,950 of the gate, and the hold buffers of the tree stage left
-the balance 84.5 ps instead of 72.2 ps.
+are 40% fewer than release 1.0's 6,234 at the same stage, but more than
+trial l's 2,931 and nearly twice the 1,950 of the gate, and the hold
+buffers of the tree stage left the balance 84.5 ps instead of 72.2 ps.
+Trial p is the only trial whose hold met the flow's margin, so the
+flow holds its form.
 
 The hold cells of trial p are counted by class below (``make
 hold-report`` on its global-route database, at FF on the global-route

@@ -139,8 +139,8 @@ set_wire_rc -clock -layer M5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Hold is repaired here as well as after the balance at global route.
-# Repaired at global route alone, it kept 17 of its buffers and left
-# -63.5 ps there (runs/run23_clock_trials.rst, trial o).
+# Repaired at global route alone, it left -64.8 ps on AXI4-Lite scan
+# inputs (runs/run23_clock_trials.rst, trial l).
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -28,8 +28,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
 
 # Hold repair keeps 10 ps of setup slack, not the 45 ps margin of setup
-# repair, because the setup slack at global route is close to that margin
-# (+48.3 ps in run 24, trial l).
+# repair, so that it may use paths that setup repair left just above that
+# margin (+48.3 ps worst in run 24, trial l).
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
 global_route -start_incremental

@@ -71,10 +71,11 @@ Of trial p's 3,756 hold cells, 983 are on scan inputs (1.0: 2,187) and
 1,153 still on `dma_in`, repaired at the tree stage before the balance
 aimed those leaves early. No trial met the gates, so none was routed and
 no 1.1 figure is sign-off's. The open causes are the routed detours, which
-the balance corrects only coarsely; hold repair at global route alone,
-which kept only 17 of its buffers, so that hold is still repaired at the
-tree stage before the balance; and the flow's two-corner view of
-`axi_clk`, which shows 129 ps of hold at FF that sign-off does not see.
+the balance corrects only coarsely; the flow's two-corner view of
+`axi_clk`, which shows 129 ps of hold at FF that sign-off does not see,
+so that hold repair at global route alone (trial l, 2,931 cells) left
+-64.8 ps on AXI4-Lite scan inputs; and hold is therefore still repaired
+at the tree stage before the balance.
 `flow/` holds this tree, so `make signoff` on this revision builds the
 1.1 trial, whose skew and hold cells are not closed; release 1.0 is
 rebuilt from its tag.
