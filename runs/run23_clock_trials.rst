@@ -89,6 +89,9 @@ o      n, hold repair keeping 10 ps of setup slack         108.4 to 70.7        
 p      o, hold repaired at the tree stage as in 1.0        118.1 to 84.5        3,614 hold buffers
                                                                                 at the tree, 142 at
                                                                                 global route
+q      o, no hold repair from clk into axi_clk in the      112.4 to 70.7        3,213 hold cells,
+       flow                                                                     -9.4 ps of hold,
+                                                                                setup +6.4 ps
 =====  ==================================================  ===================  ====================
 
 Three faults of the tools were found on the way. Edits made in the
@@ -138,6 +141,16 @@ buffers of the tree stage left the balance 84.5 ps instead of 72.2 ps.
 Trial p is the only trial whose hold met the flow's margin, so the
 flow holds its form.
 
+Trial q tested the cause: with the flow's hold checks from ``clk`` into
+``axi_clk`` set aside for its repair alone (sign-off still times them),
+hold repair at global route alone ended at -9.4 ps on one endpoint with
+3,213 cells, but took setup from +47.0 to +6.4 ps on the flow's view,
+since it kept only 10 ps of setup slack. Its cells by class were 1,256 on
+input ports (1,143 on ``dma_in``), 898 on scan inputs, 387 on memory
+inputs and 672 functional. ``dma_in`` kept its cells there too, because
+the balance aims input leaves 10 ps before its target of 318 ps while the
+tree ends at a mean of 302 ps, so they stay after the mean.
+
 The hold cells of trial p are counted by class below (``make
 hold-report`` on its global-route database, at FF on the global-route
 estimate) beside those of release 1.0 at the end (run 22).
@@ -184,9 +197,10 @@ that sign-off does not. The flow of release 1.0 had the same view.
   of the generated clock written as flow-only exceptions, so that hold
   repair neither chases the 129 ps that sign-off does not see nor skips
   the AXI4-Lite launches.
-- Aim the input-port leaves early, and balance, before the first hold
-  repair, so that the pass-through's inputs are not repaired for a clock
-  that the balance then moves.
+- Aim the input-port leaves early against the mean that the tree reaches,
+  not the balance's target, and before the first hold repair, so that the
+  pass-through's inputs are not repaired for a clock that the balance
+  then moves (trials p and q).
 - Balance the tree in finer steps than a buffer level or a delay buffer
   of 20 ps, for example by resizing leaf drivers, and only where the
   edit leaves the nets above unchanged.

@@ -58,7 +58,7 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
 23   gate copies on the run 21     clock tree      +47.0      0           --     --        --     21,167
      placement, trials a to e
 24   subtree balance at global     global route    +45.9      0           +8.0   0         --     21,167
-     route, trials f to p
+     route, trials f to q
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
