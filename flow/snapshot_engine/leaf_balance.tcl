@@ -16,31 +16,46 @@
 #   target gets buffers ahead of its top, one for each delay_ps early and
 #   at most four.
 #
-# One round is made, and it routes only the nets that it changed. Second
-# rounds undid part of the first in trials (72 to 154 ps of skew on the
-# estimate). A leaf
-# is the set of register and macro clock pins on one net, named by the
+# One round of these is made, and it routes only the nets that it
+# changed. Second rounds undid part of the first in trials (72 to 154 ps
+# of skew on the estimate), since each edit changes the load of the net
+# above it. Passes at the leaves follow (see "Early leaves" below), whose
+# edits leave the nets above them as they were. A leaf is the set of register and macro clock pins on one net, named by the
 # cell that drives it (a tree buffer or a clock gate), and its arrival is
-# their mean. The target is target_ps at SS, release 1.0's mean arrival of
+# their mean. The target is target_ps at SS: release 1.0's mean arrival of
 # all registers (289.2 ps extracted) plus the 28.7 ps by which this
-# estimate was late on that release. Buffers at the root first raise the
-# whole tree towards it, since the copied gates left the tree with less
-# insertion delay than release 1.0 had. The stage must have read the SDC
+# estimate was late on that release is 318 ps, and 4 ps more centre the
+# window of the leaf passes below on the 48 table gate leaves that ended
+# 10 to 15 ps late on trial t3, which no edit here can make earlier.
+# Buffers at the root first raise the whole tree towards it, since the
+# copied gates left the tree with less insertion delay than release 1.0
+# had. The stage must have read the SDC
 # with the clocks propagated.
 #
-# A leaf that holds registers behind input ports aims input_early_ps before
-# the target. An input changes no earlier than the mean arrival, so a
-# capture register after the mean needs that much more hold, and on run 21
-# the pass-through's first stage, 16 ps after the mean, carried 1,192 of
-# the 1,358 hold cells on input ports (runs/run22_clock_measurements.rst).
+# A leaf that holds a register which an input port reaches through
+# buffers alone aims input_early_ps before the target. An input changes no
+# earlier than the mean arrival, so a capture register after the mean
+# needs that much more hold, and on run 21 the pass-through's first stage,
+# 16 ps after the mean, carried 1,192 of the 1,358 hold cells on input
+# ports (runs/run22_clock_measurements.rst). Ports that reach registers
+# through logic have that logic's delay for hold, and keep their setup.
+#
+# A leaf that clocks a memory aims memory_early_ps before the target. The
+# memories' views ask 50 ps of hold on every input at both corners and give
+# 218 ps from clock to output, so an earlier memory clock takes hold cells
+# off their inputs (480 of them on release 1.0) and gives the read paths
+# more time; only the write and address paths into them lose it, and the
+# setup repair after this file sees that. The skew target counts the
+# memory clock pins, so the shift is kept to 20 ps.
 set early_ps      15.0
-set input_early_ps 10.0
+set input_early_ps 15.0
+set memory_early_ps 20.0
 set late_ps       20.0
 set rounds        1
 set delay_cell    BUFx4_ASAP7_75t_L
-set target_ps     318.0
+set target_ps     322.0
 set root_cell     BUFx12f_ASAP7_75t_L
-set delay_ps      20.0
+set delay_ps      25.0
 set corner        slow
 
 # The stage reads the SDC written after the tree, which no longer sources
@@ -142,12 +157,12 @@ proc leaf_summary {leaves target} {
 
 # Offsets of every leaf from the target, gathered at each buffer or gate
 # above it: {instance name {offsets}}
-proc subtree_offsets {block leaves target shifted shift} {
+proc subtree_offsets {block leaves target shifts} {
     set below [dict create]
     dict for {name times} $leaves {
         set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
-        if {[dict exists $shifted $name]} {
-            set offset [expr {$offset + $shift}]
+        if {[dict exists $shifts $name]} {
+            set offset [expr {$offset + [dict get $shifts $name]}]
         }
         set inst [$block findInst $name]
         while {$inst ne "NULL"} {
@@ -200,16 +215,53 @@ proc uniform_subtrees {block below early_ps late_ps} {
 # Rounds
 # ----------------------------------------------------------------------------
 
-source $::env(BLOCK_DIR)/port_registers.tcl
-proc input_leaves {block} {
-    set found [dict create]
-    foreach name [port_registers $block INPUT] {
-        set driver [leaf_driver [[[$block findInst $name] findITerm CLK] getNet]]
-        if {$driver ne "NULL"} {
-            dict set found [$driver getName] 1
+# Leaves aimed before the target, {driver name shift in ps}: those of
+# registers that an input port reaches through buffers alone, by
+# input_early_ps, and those of the memories, by memory_early_ps.
+proc early_leaves {block input_early_ps memory_early_ps} {
+    set shifts [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk scan_en}} {
+            continue
+        }
+        set queue [list [$bterm getNet]]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    lappend queue [[$inst findITerm Y] getNet]
+                } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+                    set driver [leaf_driver [[$inst findITerm CLK] getNet]]
+                    if {$driver ne "NULL"} {
+                        dict set shifts [$driver getName] $input_early_ps
+                    }
+                }
+            }
         }
     }
-    return $found
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+                set driver [leaf_driver $net]
+                if {$driver ne "NULL"} {
+                    dict set shifts [$driver getName] $memory_early_ps
+                }
+            }
+        }
+    }
+    return $shifts
 }
 
 set delays  0
@@ -256,8 +308,8 @@ set target $target_ps
 puts "leaf_balance: $root_buffers buffers at the root, [leaf_summary $leaves $target]"
 
 for {set round 1} {$round <= $rounds} {incr round} {
-    set shifted [input_leaves $block]
-    set below [subtree_offsets $block $leaves $target $shifted $input_early_ps]
+    set shifts [early_leaves $block $input_early_ps $memory_early_ps]
+    set below [subtree_offsets $block $leaves $target $shifts]
     lassign [uniform_subtrees $block $below $early_ps $late_ps] early late
     puts "leaf_balance: round $round, [expr {[llength $early] / 2}] subtrees early and [expr {[llength $late] / 2}] late"
     if {[llength $early] + [llength $late] == 0} {
@@ -327,6 +379,180 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lassign [measure_leaves $block $corner] leaves mean
     puts "leaf_balance: after round $round, [leaf_summary $leaves $target], mean now [format %.1f $mean] ps"
 }
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+
+# The copies of the round above move a late subtree a whole level up, and
+# on trial p (runs/run23_clock_trials.rst) four of them ended 61 to 71 ps
+# early, while 200 gate copies and leaf buffers under subtrees that were
+# not early as a whole stayed 20 to 60 ps before the target. Each leaf
+# more than leaf_tolerance_ps early gets delay buffers ahead of the cell
+# that drives it, placed at that cell; a leaf more than leaf_tolerance_ps
+# late loses delay buffers that an earlier pass put ahead of it. The net
+# above sees one buffer input in place of the leaf cell's clock input, so
+# the other leaves keep their arrival, where the subtree edits of the
+# round above changed the load of the nets above them. Each pass measures
+# what one buffer gave on the leaves that it changed (the median), and the
+# next pass counts with that delay. Input and memory leaves aim before the
+# target, as above.
+set leaf_tolerance_ps 8.0
+set leaf_passes 3
+set split_early_ps 25.0
+set leaf_delays 0
+set leaf_removed 0
+set step_ps $delay_ps
+set shifts [early_leaves $block $input_early_ps $memory_early_ps]
+
+proc leaf_offset {leaves name target shifts} {
+    set times [dict get $leaves $name]
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $target}]
+    if {[dict exists $shifts $name]} {
+        set offset [expr {$offset + [dict get $shifts $name]}]
+    }
+    return $offset
+}
+
+# The delay buffer that drives a leaf cell's clock input, else NULL
+proc leaf_delay_ahead {inst} {
+    set driver [leaf_driver [[clock_input $inst] getNet]]
+    if {$driver ne "NULL" && [string match leaf_delay_buffer_* [$driver getName]]} {
+        return $driver
+    }
+    return NULL
+}
+
+set splits 0
+for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
+    set changed [dict create]
+    set split_now 0
+    set shifts [early_leaves $block $input_early_ps $memory_early_ps]
+    global_route -start_incremental
+    dict for {name times} $leaves {
+        set offset [leaf_offset $leaves $name $target $shifts]
+        if {abs($offset) <= $leaf_tolerance_ps} {
+            continue
+        }
+        set top [$block findInst $name]
+        if {![regexp {^(BUF|ICG)} [[$top getMaster] getName]]} {
+            continue
+        }
+        # A driver whose net also feeds tree cells is not a leaf alone.
+        set output [$top findITerm [expr {[string match ICG* [[$top getMaster] getName]] ? "GCLK" : "Y"}]]
+        set mixed 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                set mixed 1
+            }
+        }
+        set count [expr {min(4, int(round(abs($offset) / $step_ps)))}]
+        if {$count == 0} {
+            continue
+        }
+        # A leaf cell more than split_early_ps early that also drives tree
+        # cells keeps them, and its register and macro clock pins move to a
+        # copy of it that it drives, placed at their centre: a leaf of its
+        # own, which the next pass measures and corrects. A BUFx4 there
+        # added 30 to 40 ps and left 86 leaves over 328 ps (trial t2).
+        if {$mixed && $offset < 0 && $offset >= -$split_early_ps} {
+            continue
+        }
+        if {$mixed && $offset < -$split_early_ps} {
+            set net    [$output getNet]
+            set split  [odb::dbInst_create $block [$top getMaster] "leaf_split_buffer_$splits"]
+            set leaf   [odb::dbNet_create $block "leaf_split_net_$splits"]
+            $leaf setSigType CLOCK
+            set sum_x 0
+            set sum_y 0
+            set sinks 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set sink [$iterm getInst]
+                if {[[$sink getMaster] isBlock]
+                    || [regexp {^(SDF|DFF|ASYNC_DFF)} [[$sink getMaster] getName]]} {
+                    lassign [$sink getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr sinks
+                    $iterm disconnect
+                    $iterm connect $leaf
+                }
+            }
+            [$split findITerm A] connect $net
+            [$split findITerm Y] connect $leaf
+            $split setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+            $split setPlacementStatus PLACED
+            incr splits
+            incr split_now
+            continue
+        }
+        if {$offset < 0} {
+            for {set index 0} {$index < $count} {incr index} {
+                set input  [clock_input $top]
+                set net    [odb::dbNet_create $block "leaf_delay_net_$delays"]
+                $net setSigType CLOCK
+                set buffer [odb::dbInst_create $block $delay_master "leaf_delay_buffer_$delays"]
+                [$buffer findITerm A] connect [$input getNet]
+                [$buffer findITerm Y] connect $net
+                $input disconnect
+                $input connect $net
+                $buffer setLocation {*}[[$block findInst $name] getLocation]
+                $buffer setPlacementStatus PLACED
+                incr delays
+                incr leaf_delays
+            }
+            dict set changed $name [list $offset $count]
+        } else {
+            set removed 0
+            while {$removed < $count} {
+                set buffer [leaf_delay_ahead $top]
+                if {$buffer eq "NULL"} {
+                    break
+                }
+                set input [clock_input $top]
+                set below [$input getNet]
+                set above [[$buffer findITerm A] getNet]
+                $input disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $below
+                $input connect $above
+                incr removed
+                incr leaf_removed
+            }
+            if {$removed > 0} {
+                dict set changed $name [list $offset [expr {-$removed}]]
+            }
+        }
+    }
+    global_connect
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    lassign [measure_leaves $block $corner] leaves mean
+
+    # What one buffer gave, on the leaves that this pass changed
+    set steps {}
+    dict for {name change} $changed {
+        lassign $change before count
+        if {[dict exists $leaves $name]} {
+            lappend steps [expr {([leaf_offset $leaves $name $target $shifts] - $before) / $count}]
+        }
+    }
+    if {[llength $steps] >= 5} {
+        set steps [lsort -real $steps]
+        set step_ps [expr {max(5.0, [lindex $steps [expr {[llength $steps] / 2}]])}]
+    }
+    puts [format "leaf_balance: leaf pass %d, %d leaves changed, %d split, %s, mean now %.1f ps, %.1f ps a buffer" \
+        $pass [dict size $changed] $split_now [leaf_summary $leaves $target] $mean $step_ps]
+    if {[dict size $changed] + $split_now == 0} {
+        break
+    }
+}
+puts "leaf_balance: $leaf_delays delay buffers put ahead of leaves and $leaf_removed taken out again, $splits leaves split from tree cells"
 puts "leaf_balance: $delays delay buffers, $copies buffer copies"
 
 # Leaves after the balance, latest first

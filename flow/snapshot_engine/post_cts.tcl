@@ -138,11 +138,13 @@ set_wire_rc -clock -layer M5
 # hold repair ran out of buffers (RSZ-0060 at 6,930), so they are freed.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Hold is repaired here as well as after the balance at global route.
-# Repaired at global route alone, it left -64.8 ps on AXI4-Lite scan
-# inputs (runs/run23_clock_trials.rst, trial l).
+# Setup alone is repaired here, and hold at global route after the leaf
+# balance (post_global_route.tcl). With hold repaired here too, the balance
+# moved the leaves under the cells that this stage had placed: 3,756 cells
+# on trial p and 3,896 on trial r, against 3,172 with hold at global route
+# alone on trial s (runs/run25_leaf_balance.rst).
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 global_connect
