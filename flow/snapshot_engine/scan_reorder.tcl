@@ -6,8 +6,9 @@
 # Chains are stitched by location before the tree exists. On run 11, 3,466
 # of the 3,625 scan inputs that needed hold buffers took their data from a
 # flop on another leaf net, and 63% of all hold buffers sat on scan paths.
-# Each chain keeps its members, and its inner flops are ordered leaf by
-# leaf, so that neighbours share a leaf wherever they can.
+# Each chain keeps its length and its ports, and its inner flops are dealt
+# to it by leaf and ordered leaf by leaf, so that neighbours share a leaf
+# wherever they can (see "Chains regrouped by leaf" below).
 #
 # A chain's two ends are port registers of scan_in and scan_out, which
 # sign-off holds within 62.5 ps of the mean clock arrival. Flops behind some
@@ -261,10 +262,21 @@ if {[dict size $::scan_means] == 0} {
     error "scan_reorder: no clock arrival measured for clk"
 }
 
-set before_total 0
-set after_total  0
+# ----------------------------------------------------------------------------
+# Chains regrouped by leaf
+# ----------------------------------------------------------------------------
+
+# Every chain is traced before any is changed. Chain k keeps its length,
+# its scan_in and scan_out ports and an end near each old end, but its
+# inner flops are taken afresh: the leaves are ranked by the x of their
+# centre (the chains were stitched in strips from west to east) and dealt
+# out whole in that order, so that a leaf is cut only where a chain fills
+# up, at most once a chain. Stitched in strips of 10 um, a leaf of up to
+# 40 um lay across two to four chains, and 1,925 of the links between
+# neighbours changed leaf after the reorder within chains (run 25).
+set chains {}
 set flop_total   0
-set moved_ends   0
+set before_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [trace_chain $block $chain]
     if {[llength $members] < 3} {
@@ -272,56 +284,121 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     incr flop_total [llength $members]
     incr before_total [leaf_changes $members]
+    lappend chains $members
+}
 
-    set first [chain_end $members [lindex $members 0] $end_window_ps]
-    set last  [chain_end [lsearch -all -inline -not -exact $members $first] [lindex $members end] $end_window_ps]
-    set inner [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $members $first] $last]
+# Ends first, from the whole pool, nearest the old ones
+set pool [concat {*}$chains]
+set firsts {}
+set lasts  {}
+set moved_ends 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set first [chain_end $pool [lindex $members 0] $end_window_ps]
+    set pool  [lsearch -all -inline -not -exact $pool $first]
+    set last  [chain_end $pool [lindex $members end] $end_window_ps]
+    set pool  [lsearch -all -inline -not -exact $pool $last]
+    lappend firsts $first
+    lappend lasts $last
     if {$first ne [lindex $members 0] || $last ne [lindex $members end]} {
         incr moved_ends
     }
-    lassign [$first getLocation] x y
-    set ordered [concat [list $first] [order_inner $inner $x $y] [list $last]]
-    if {[llength $ordered] != [llength $members]} {
-        error "scan_reorder: chain $chain lost flops while ordering"
-    }
-
-    # The scan input net of the old first flop feeds the new one, and the
-    # load on the old last flop's output that leads to scan_out moves to
-    # the new last flop.
-    set in_net [[[lindex $members 0] findITerm SI] getNet]
-    set scan_input [$first findITerm SI]
-    if {[$scan_input getNet] ne $in_net} {
-        set old_net [$scan_input getNet]
-        $scan_input disconnect
-        $scan_input connect $in_net
-        if {$old_net ne "NULL"} {
-            remove_idle_buffers $old_net
-        }
-    }
-    set old_out [[[lindex $members end] findITerm QN] getNet]
-    set new_out [[$last findITerm QN] getNet]
-    if {$old_out ne $new_out} {
-        move_port_load $old_out $new_out $chain
-    }
-
-    for {set index 1} {$index < [llength $ordered]} {incr index} {
-        set scan_input [[lindex $ordered $index] findITerm SI]
-        set old_net [$scan_input getNet]
-        $scan_input disconnect
-        $scan_input connect [[[lindex $ordered [expr {$index - 1}]] findITerm QN] getNet]
-        if {$old_net ne "NULL"} {
-            remove_idle_buffers $old_net
-        }
-    }
-    incr after_total [leaf_changes $ordered]
 }
 
-# The chains must trace as before, member for member.
-set traced 0
+# Leaves of the inner pool by the x of their centre
+set groups [dict create]
+foreach inst $pool {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set ranked {}
+dict for {leaf insts} $groups {
+    set sum 0
+    foreach inst $insts {
+        incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $insts]}] $leaf]
+}
+set dealt {}
+foreach entry [lsort -real -index 0 $ranked] {
+    set insts [dict get $groups [lindex $entry 1]]
+    set xs {}
+    foreach inst $insts {
+        lappend xs [list [lindex [$inst getLocation] 0] $inst]
+    }
+    foreach pair [lsort -integer -index 0 $xs] {
+        lappend dealt [lindex $pair 1]
+    }
+}
+set orders {}
+set start 0
+set cut_leaves 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    incr traced [llength [trace_chain $block $chain]]
+    set quota [expr {[llength [lindex $chains $chain]] - 2}]
+    set inner [lrange $dealt $start [expr {$start + $quota - 1}]]
+    set start [expr {$start + $quota}]
+    if {$start < [llength $dealt] && [[[lindex $dealt $start] findITerm CLK] getNet]
+        eq [[[lindex $dealt [expr {$start - 1}]] findITerm CLK] getNet]} {
+        incr cut_leaves
+    }
+    set first [lindex $firsts $chain]
+    lassign [$first getLocation] x y
+    set ordered [concat [list $first] [order_inner $inner $x $y] [list [lindex $lasts $chain]]]
+    if {[llength $ordered] != [llength [lindex $chains $chain]]} {
+        error "scan_reorder: chain $chain has [llength $ordered] flops after regrouping, [llength [lindex $chains $chain]] before"
+    }
+    lappend orders $ordered
 }
-if {$traced != $flop_total} {
-    error "scan_reorder: $traced flops traced after reordering, $flop_total before"
+if {$start != [llength $dealt]} {
+    error "scan_reorder: $start of [llength $dealt] inner flops dealt to the chains"
 }
-puts "scan_reorder: $flop_total flops in $chain_count chains, leaf changes between neighbours $before_total before and $after_total after, $moved_ends chains with new ends"
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+# The nets from the scan_in ports and the outputs that lead to scan_out are
+# taken before any scan input moves. Buffers left idle go at the end, once
+# every scan input has its new net.
+set in_nets  {}
+set out_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend in_nets  [[[lindex $chains $chain 0] findITerm SI] getNet]
+    lappend out_nets [[[lindex $chains $chain end] findITerm QN] getNet]
+}
+set old_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set ordered [lindex $orders $chain]
+    for {set index 0} {$index < [llength $ordered]} {incr index} {
+        set scan_input [[lindex $ordered $index] findITerm SI]
+        set net [expr {$index == 0 ? [lindex $in_nets $chain]
+                       : [[[lindex $ordered [expr {$index - 1}]] findITerm QN] getNet]}]
+        if {[$scan_input getNet] ne $net} {
+            if {[$scan_input getNet] ne "NULL"} {
+                lappend old_nets [[$scan_input getNet] getName]
+            }
+            $scan_input disconnect
+            $scan_input connect $net
+        }
+    }
+    set new_out [[[lindex $ordered end] findITerm QN] getNet]
+    if {[lindex $out_nets $chain] ne $new_out} {
+        move_port_load [lindex $out_nets $chain] $new_out $chain
+    }
+}
+foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_idle_buffers $net
+    }
+}
+
+# Each chain must trace to its new members, in order.
+set after_total 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set traced [trace_chain $block $chain]
+    if {$traced ne [lindex $orders $chain]} {
+        error "scan_reorder: chain $chain traces [llength $traced] flops, not the [llength [lindex $orders $chain]] stitched"
+    }
+    incr after_total [leaf_changes $traced]
+}
+puts "scan_reorder: $flop_total flops in $chain_count chains, leaf changes between neighbours $before_total before and $after_total after, $cut_leaves leaves cut between chains, $moved_ends chains with new ends"
