@@ -280,7 +280,10 @@ Section 3.2 of the interface specification gives the effect of each reset.
 In mode ``func`` the input ``scan_en`` is 0. In ``shift`` it is 1, all clock
 gates are open through their test enables and the chains shift at 100 MHz.
 Scan uses SDFH flip-flops in 16 chains, stitched by location after placement,
-and no chain ends on the first stage of a reset synchronizer. Scan ports are
+and no chain ends on the first stage of a reset synchronizer. After the
+clock tree the chains are dealt out again by clock leaf, each keeping its
+length and its ports, so that neighbours in a chain share a leaf wherever
+they can (787 changes of leaf against 1,925, run 25). Scan ports are
 constrained in both modes. The kit platform bars the SDF and ICG cells and
 maps flip-flops to DFFHQx4, which has no scan twin. The flow lifts the bar,
 keeps DFFHQx4 out and swaps the flip-flops to SDFH by script.
@@ -333,19 +336,38 @@ overloaded the leaf that fed the row gates' copies.
 The tree builder balances on the placement estimate, which missed the
 routed detours of the register tree's trunk by up to 58 ps in release 1.0.
 After global routing the tree is therefore measured on the routed estimate
-and corrected once from the top down (``leaf_balance.tcl``): root buffers
-first raise the whole tree towards the gate's mean of 318 ps, then a
-subtree whose every leaf is more than 20 ps late gets a copy of the buffer
-that drives it, and one whose every leaf is more than 15 ps early gets
-delay buffers ahead of it. Leaves with registers behind input ports aim
-10 ps before the mean. An input changes
-no earlier than the mean clock arrival, so each picosecond that its capture
-register is clocked later must be paid in hold buffers, and in release 1.0
-the pass-through's first stage, 16 ps after the mean, carried 1,192 of them.
-No port register is delayed by a buffer of its own. Hold is repaired after
-the tree, as in release 1.0, and again after the balance. Repaired at
-global route alone it left 64.8 ps short on AXI4-Lite scan inputs, whose
-hold the flow misreads at FF with both corners loaded (run 24).
+and corrected (``leaf_balance.tcl``). Root buffers first raise the whole
+tree towards a target of 322 ps, 4 ps above the gate's mean of 318 ps so
+that the correction's window takes in the ordering table's latest gate
+leaves, which nothing in it can make earlier. One round from the top down
+follows: a subtree whose every leaf is more than 20 ps late gets a copy of
+the buffer that drives it, and one whose every leaf is more than 15 ps
+early gets delay buffers ahead of it, each counted as 25 ps. Then three
+passes at the leaves put delay buffers ahead of each leaf more than 8 ps
+early and take them out of leaves more than 8 ps late, counting each
+buffer as the previous pass measured it; a leaf buffer that also drives
+clock gates and is more than 25 ps early hands its registers to a copy of
+itself. A leaf edit leaves the nets above it as they were, where the
+subtree edits changed their load and undid each other in second rounds.
+
+Two kinds of leaf aim early. Leaves with registers that an input port
+reaches through buffers alone aim 15 ps before the target: an input
+changes no earlier than the mean clock arrival, so each picosecond that
+its capture register is clocked later must be paid in hold buffers, and in
+release 1.0 the pass-through's first stage, 16 ps after the mean, carried
+1,192 of them. Leaves that clock a memory aim 20 ps early: the memories
+ask 50 ps of hold on every input and give 218 ps from clock to output, so
+an earlier memory clock saves hold buffers on their inputs and gives their
+read paths time. No port register is delayed by a buffer of its own.
+
+Hold is repaired once, at global route after the balance, and the SDC is
+read again before it, so that the port budgets count from a register at
+the balanced tree's mean as sign-off's do. Repaired at the tree stage as
+well, the cells that it placed were moved under by the balance (3,756 and
+3,896 cells against 3,172, run 25). The AXI4-Lite paths, whose hold the
+flow misreads at FF with both corners loaded (run 24), may be left short
+in the flow's view; the routed ECO repairs them as far as setup allows,
+with the same view, and sign-off times them one corner at a time.
 
 The targets are judged on sign-off's extraction of the release run. The
 flow sees the tree through its estimates, whose gap to extraction was

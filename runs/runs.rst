@@ -59,6 +59,10 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
      placement, trials a to e
 24   subtree balance at global     global route    +45.9      0           +8.0   0         --     21,167
      route, trials f to q
+25   leaf balance and hold at      global route    +40.7      0           +3.1   0         --     21,167
+     global route, trials r to u
+26   make signoff at 15f7ff4,      detailed route  +45.9      0           +8.0   0         --     21,167
+     stopped for runs 27 and 28
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
@@ -121,6 +125,12 @@ the runs that decided something are in this folder:
 - ``run23_clock_trials.rst``: the copied clock gates and the balance at
   global route of release 1.1, judged at the tree and at global route
   (runs 23 and 24).
+- ``run25_leaf_balance.rst``: the balance at the leaves, hold repaired at
+  global route alone, the port reference read again after the balance and
+  the scan chains dealt out by leaf (run 25); run 26 repeated trial p's
+  flow in a full run on a clean checkout and was stopped in its first
+  detailed-routing passes, once runs 27 and 28 had started, to give them
+  its cores.
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6;
 ``route_timing.txt`` and ``route_congestion.txt`` hold those of run 21.
