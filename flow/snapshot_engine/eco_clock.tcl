@@ -94,9 +94,32 @@ foreach pin [all_registers -clock_pins] {
     dict set slow_leaves [$net getName] $net
 }
 
+# A slow leaf driven by a copy of a clock gate gets the next larger gate
+# instead, since a split would need a third copy of the gate with its
+# enables. On run 27 the routed block had 157 such leaves over 65 ps at
+# SS; at TT the flow's extraction read up to 67.0 ps on ICGx2 copies that
+# drive five to eight flip-flops (runs/run27_leaf_balance_routed.rst).
+set larger_gate [dict create ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+                             ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L]
 set split 0
+set upsized 0
 dict for {name net} $slow_leaves {
     set driver [clock_driver $net]
+    if {$driver ne "NULL" && [dict exists $larger_gate [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        set master [[ord::get_db] findMaster [dict get $larger_gate [[$gate getMaster] getName]]]
+        if {$master eq "NULL"} {
+            error "eco_clock: no master [dict get $larger_gate [[$gate getMaster] getName]]"
+        }
+        $gate swapMaster $master
+        foreach iterm [$gate getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend ::eco_changed_nets [$iterm getNet]
+            }
+        }
+        incr upsized
+        continue
+    }
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
         puts "eco_clock: $name is not driven by a buffer, left as it is"
         continue
@@ -149,5 +172,5 @@ dict for {name net} $slow_leaves {
     lappend ::eco_changed_nets $net $upper $copy_net
     incr split
 }
-puts "eco_clock: [dict size $slow_leaves] slow leaves, $split split"
+puts "eco_clock: [dict size $slow_leaves] slow leaves, $split split, $upsized gates made larger"
 global_connect
