@@ -63,6 +63,11 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
      global route, trials r to u
 26   make signoff at 15f7ff4,      detailed route  +45.9      0           +8.0   0         --     21,167
      stopped for runs 27 and 28
+27   make signoff at ee00fdb on    routed, signed  +8.2       0           +4.0   0         0      21,167
+     a clean checkout: FAIL on     off (FAIL)
+     clock slew and SE slew
+28   make signoff at e4cc0b0,      routed ECO      --         --          --     --        --     21,167
+     6 threads, measurement        (running)
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
@@ -131,6 +136,12 @@ the runs that decided something are in this folder:
   flow in a full run on a clean checkout and was stopped in its first
   detailed-routing passes, once runs 27 and 28 had started, to give them
   its cores.
+- ``run27_leaf_balance_routed.rst``: the first routed and signed-off run
+  of the leaf-balanced tree, meant as the release run of 1.1, which
+  failed on clock slew at TT and on the slew of 27 scan-enable pins, with
+  its figures against release 1.0 (run 27); run 28 carries the scan
+  chains of trial u and the ECO's larger gates, and had not ended when
+  the record was written.
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6;
 ``route_timing.txt`` and ``route_congestion.txt`` hold those of run 21.

@@ -7,14 +7,13 @@
 # clock leaves are balanced first and hold is repaired again against them.
 source $::env(BLOCK_DIR)/leaf_balance.tcl
 
-# The port budgets count from the mean clock arrival (the SDC's
-# at_mean_arrival), which the stage had read from the tree stage's SDC as
-# numbers measured on the placement estimate before the balance. The
-# balance and this estimate moved the mean, and with the old budgets the
-# flow saw the pass-through's first stage 13 ps after the inputs' launch
-# where one corner at a time, as sign-off counts, saw it 4 ps before
-# (trials r and s, runs/run25_leaf_balance.rst). The SDC is read again, so
-# that the budgets follow the balanced tree as sign-off's follow the
+# The port budgets count from the clock arrival at a register that the
+# SDC's at_mean_arrival chooses at the mean, and the stage had read the
+# tree stage's SDC, which names the register chosen before the balance. On
+# trial s that register arrived 10.0 ps (SS) and 6.6 ps (FF) after the
+# balanced mean, so the input ports' hold was timed 6.6 ps too well
+# (runs/run25_leaf_balance.rst). The SDC is read again, so that the
+# reference is chosen from the balanced tree as sign-off's is from the
 # extracted one.
 set ::clock_tree_built 1
 uplevel #0 [list source $::env(FLOW_SDC)]

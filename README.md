@@ -44,41 +44,44 @@ none on a path under 50 ps of setup slack, cell area at most 5,600 um2
 and power below 69.3 mW. It is not released, and the block signed off
 is still release 1.0 (tag `v1.0`).
 
-Measured so far on the 1.0 database (`runs/run22_clock_measurements.rst`):
-the skew is set by the ordering table's early flip-flops and by one branch
-of the free-register tree whose trunk was routed about 57 um longer than
-its Steiner estimate; the 6,254 hold cells are 1,358 on input ports (1,192
-on the pass-through's first stage, clocked 16 ps after the mean), 2,187
-on scan inputs, 480 on memory inputs, 2,223 functional and 6 on outputs;
-and the flow's global-route estimate is 23 to 36 ps late by branch
-against sign-off's extraction.
+The tree (*Snapshot engine: plan*, section 5.4) copies every clock gate
+but the AXI4-Lite one among its flip-flops, so that no tree hangs below a
+gate, balances it at global route on the routed estimate, first by
+subtrees and then leaf by leaf with delay buffers, aims the memories' and
+the input ports' leaves early, and repairs hold once, after the balance
+(`runs/run23_clock_trials.rst`, `runs/run25_leaf_balance.rst`). Run 27,
+one `make signoff` of commit ee00fdb on a clean checkout with the locked
+limits beside it, routed it without a violation and met setup and hold
+in both modes at both corners, but sign-off failed on two electrical
+items, so 1.1 is not released (`runs/run27_leaf_balance_routed.rst`):
 
-The planned tree (*Snapshot engine: plan*, section 5.4) copies every clock
-gate but the AXI4-Lite one among its flip-flops, so that no tree hangs
-below a gate, and balances the subtrees on the global-route estimate. It
-has been judged only at the tree and at global route, on the placement of
-release 1.0 (`runs/run23_clock_trials.rst`), in the flow's own view:
+    SIGNOFF FAIL snapshot_engine (not signed off): 26 passed; failed: clocks, electrical; ...
+    fail slew/func/TT: 66.763 ps (at most 60), u_command_queue.store[5].data[19]$_DFF_P_/CLK; 7 of 8184 pins over
+    fail slew/func/SS: 27 pins over; worst u_ordering_table.table_entry[52].tag[3]$_DFF_P_/SE 0.3277 ns (at most 0.32)
 
-| Figure | Release 1.0 | Best 1.1 trial | Gate for routing |
+| Figure | Release 1.0 (run 21, commit 5b39682) | Run 27 (commit ee00fdb) | 1.1 target |
 |---|---|---|---|
-| `clk` skew at the tree (placement estimate) | 94.5 ps (run 22) | 51.1 ps (run 23, trial d) | 47 ps |
-| `clk` skew at global route | 117.3 ps (run 22) | 72.2 ps (run 24, trial l) | 47 ps |
-| Mean arrival at global route | 318.0 ps (run 22) | 297 to 302 ps (run 24) | 318 +/- 10 ps |
-| Hold cells after the tree stage | 5,069 (run 21) | 3,614 (run 24, trial p) | |
-| Hold cells at global route | 6,234 (run 22) | 3,756 (run 24, trial p) | 1,950 |
+| `clk` skew at SS / FF (`make clock-report`) | 107.1 / 90.5 ps | 64.2 / 53.0 ps | 60 ps at SS |
+| Mean `clk` arrival at SS / FF | 289.2 / 185.7 ps | 301.3 / 194.9 ps | within 10 ps |
+| Port registers from the mean, SS / FF | 49.9 ps / -- | 33.6 / 24.1 ps | 30 ps |
+| Setup WNS at SS | +19.0 ps | +8.2 ps | met |
+| Hold at SS / FF | +18.0 / +2.4 ps | +9.0 / +4.0 ps | FF at least +2.4 ps |
+| Hold-repair cells (`make hold-report`) | 6,254 | 3,234 | 2,000 |
+| of them on scan inputs / memory inputs / input ports / functional | 2,187 / 480 / 1,358 / 2,223 | 1,040 / 86 / 1,126 / 982 | scan 500 |
+| Hold cells on paths under 50 ps of setup at SS | 32 | 7 | none |
+| Cell area (`cell_area_um2`) | 5,887.6 um2 | 5,670.4 um2 | 5,600 um2 (goal) |
+| Power (`power_mw`, workload) | 69.3 mW | 70.81 mW | below 69.3 mW (goal) |
+| Clock-pin slew at TT | 56.2 ps | 66.8 ps (fail) | 60 ps (limit) |
 
-Of trial p's 3,756 hold cells, 983 are on scan inputs (1.0: 2,187) and
-1,153 still on `dma_in`, repaired at the tree stage before the balance
-aimed those leaves early. No trial met the gates, so none was routed and
-no 1.1 figure is sign-off's. The open causes are the routed detours, which
-the balance corrects only coarsely; the flow's two-corner view of
-`axi_clk`, which shows 129 ps of hold at FF that sign-off does not see,
-so that hold repair at global route alone (trial l, 2,931 cells) left
--64.8 ps on AXI4-Lite scan inputs; and hold is therefore still repaired
-at the tree stage before the balance.
-`flow/` holds this tree, so `make signoff` on this revision builds the
-1.1 trial, whose skew and hold cells are not closed; release 1.0 is
-rebuilt from its tag.
+Open: the two failures (commit e4cc0b0 gives a slow leaf driven by a
+gate copy the next larger gate in the routed ECO, not yet run through
+sign-off; the scan-enable net that the ECO slowed from 278 to 328 ps is
+not yet mended), and the targets missed above. The largest classes of
+hold cells left are the scan inputs, which dealing the chains out by
+leaf (commit e3de96e, trial u) took to 356 at global route, and `dma_in`
+(984), whose capture leaves the balance cannot make earlier. `flow/` at
+this revision builds that tree, with the chains of e3de96e; release 1.0
+is rebuilt from its tag.
 
 ## Targets and results of release 1.0
 
