@@ -66,8 +66,13 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
 27   make signoff at ee00fdb on    routed, signed  +8.2       0           +4.0   0         0      21,167
      a clean checkout: FAIL on     off (FAIL)
      clock slew and SE slew
-28   make signoff at e4cc0b0,      routed ECO      --         --          --     --        --     21,167
-     6 threads, measurement        (running)
+28   make signoff at e4cc0b0,      routed, signed  +35.3      0           +2.2   0         0      21,167
+     6 threads: FAIL on ENA slew   off (FAIL)
+29   make signoff at 1f1055d on    (running)       --         --          --     --        --     21,167
+     a clean checkout, 8 threads
+30   make signoff at 1f1055d,      (running)       --         --          --     --        --     21,167
+     6 threads: the ECO on run
+     28's database
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
@@ -84,7 +89,10 @@ whose every stage reproduced runs 16 and 20; it gave SIGNOFF PASS and is
 release 1.0 (``release_1_0.rst``). Run 22 measures run 21 and builds
 nothing. Runs 23 and 24 are trials of the 1.1 clock tree on run 21's
 placement, each stage in a build folder of its own, and their figures are
-the flow's own at the last stage reached. Run 17 is
+the flow's own at the last stage reached. Runs 29 and 30 run the same
+commit from clean checkouts, at 8 and 6 threads; at 6 threads every stage
+before the routed ECO repeats run 28, so run 30's ECO is the new ECO on
+run 28's database. Run 17 is
 the flow's estimate at placement, in an outline of its own. The DRC of
 run 18 was not reached, because that sign-off was stopped once its timing
 was read.
@@ -142,6 +150,10 @@ the runs that decided something are in this folder:
   its figures against release 1.0 (run 27); run 28 carries the scan
   chains of trial u and the ECO's larger gates, and had not ended when
   the record was written.
+- ``run28_eco_gates.rst``: the scan chains dealt out by leaf and the
+  ECO's larger gates, routed and signed off, which failed on the slew of
+  48 gate enables after the ECO, with its figures against release 1.0 and
+  run 27 (run 28).
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6;
 ``route_timing.txt`` and ``route_congestion.txt`` hold those of run 21.
