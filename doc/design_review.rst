@@ -159,7 +159,7 @@ sign-off runs are named by their record under ``runs/``.
    * - H1
      - Release 1.0's worst hold at FF is +2.4 ps on the input ``hw_data[24]``, whose capture register is already inside the port window. Taking the 16 ps hold margin off every class would take it off the input ports too, and their hold at FF would fall.
      - Serious
-     - The margin is set by class from the gap between the flow's estimate and sign-off at FF, measured on release 1.0: 4.2 ps covers 99% of the scan inputs, 7.6 ps the memory inputs and 2.5 ps the input ports, where the estimate is pessimistic. The flow repairs at 8 ps. Leaves with registers behind input ports are aimed 10 ps before the mean, so that the inputs need less hold (*Snapshot engine: plan*, section 5.4).
+     - The margin is set by class from the gap between the flow's estimate and sign-off at FF, measured on release 1.0: 4.2 ps covers 99% of the scan inputs, 7.6 ps the memory inputs and 2.5 ps the input ports, where the estimate is pessimistic. The flow repairs at 8 ps. Leaves with registers behind input ports are aimed 15 ps before the mean, so that the inputs need less hold (*Snapshot engine: plan*, section 5.4).
      - ``runs/run22_clock_measurements.rst`` (gap by class). Sign-off hold at FF and ``make hold-report`` on the 1.1 release run, not yet made
    * - H2
      - Removing the root delay chain lowers the mean clock arrival, and subtrees below the table gates raise it, so the pin windows published in the integration notes (inputs up to 849 ps after the ``clk`` edge) would move.
