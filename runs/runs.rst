@@ -68,11 +68,12 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
      clock slew and SE slew
 28   make signoff at e4cc0b0,      routed, signed  +35.3      0           +2.2   0         0      21,167
      6 threads: FAIL on ENA slew   off (FAIL)
-29   make signoff at 1f1055d on    (running)       --         --          --     --        --     21,167
-     a clean checkout, 8 threads
-30   make signoff at 1f1055d,      (running)       --         --          --     --        --     21,167
-     6 threads: the ECO on run
-     28's database
+29   make signoff at 1f1055d on    routed, signed  +35.3      0           +2.5   0         10,694 21,167
+     a clean checkout, 8 threads:  off (FAIL)
+     FAIL on patches lost by the
+     ECO's extraction
+30   run 29 at 6 threads           routed, signed  +35.3      0           +2.5   0         10,694 21,167
+                                   off (FAIL)
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
@@ -154,6 +155,10 @@ the runs that decided something are in this folder:
   ECO's larger gates, routed and signed off, which failed on the slew of
   48 gate enables after the ECO, with its figures against release 1.0 and
   run 27 (run 28).
+- ``run29_eco_extraction.rst``: the ECO's slew repair on its own
+  extraction, which cleared the slew of run 28 and lost the router's
+  patches to the extraction, failing routing, DRC and LVS (runs 29 and
+  30).
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6;
 ``route_timing.txt`` and ``route_congestion.txt`` hold those of run 21.
