@@ -78,12 +78,26 @@ wire loads:
 | Clock-pin slew at TT | 56.2 ps | 66.8 ps (fail) | met | 60 ps (limit) |
 | Data slew at SS | 295.2 ps | 327.7 ps (fail) | 417.6 ps (fail) | 320 ps (limit) |
 
-Open: the slew failure of run 28, which commit 1f1055d addresses by
-making the routed ECO extract its own wires, repair slew and capacitance
-on them and route the changed nets again (not yet run through sign-off),
-and the targets missed above: skew, the port spread at SS, the hold-cell
-count and power. `flow/` at this revision builds that tree; release 1.0
-is rebuilt from its tag.
+Runs 29 and 30 (commit 1f1055d, clean checkouts at 8 and 6 threads,
+equal figures) make the routed ECO extract its own wires and repair slew
+on them: the 48 enable pins were mended, and electrical, clocks and slack
+passed, but the extraction after the ECO's last route dropped the
+router's patches, so sign-off failed on routing, DRC and LVS
+(`runs/run29_eco_extraction.rst`):
+
+    SIGNOFF FAIL snapshot_engine (not signed off): 25 passed; failed: routing, drc, lvs; ...
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Run 29's figures: setup +35.3 ps at SS, hold +2.5 ps at FF, cell area
+5,576.8 um2, power 70.67 mW, clock-pin slew at TT 52.8 ps; the clock
+figures equal run 28's.
+
+Open: the ECO must keep the database routed before its last extraction
+(not yet made), and the targets missed above: skew (64.5 ps against 60),
+the port spread at SS (35.2 ps against 30), the hold-cell count (2,288
+against 2,000) and power (70.67 mW against 69.3). `flow/` at this
+revision builds that tree and fails sign-off as run 29 did; release 1.0
+is rebuilt from its tag and stays the signed-off block.
 
 ## Targets and results of release 1.0
 
