@@ -274,6 +274,10 @@ bump-sources: $(STAMP_DIR)/eco.done
 # Power grid, clock, slew, setup and hold repair on the routed block, timed
 # with the finish stage's extraction. The result is a flow variant of its
 # own.
+# eco.tcl repairs and routes; then each round extracts its routed database
+# (eco_extract.tcl) and repairs slew and capacitance on those wires
+# (eco_slew.tcl), in sessions of their own, until a round finds no miss or
+# the fourth, which writes 6_1_fill.odb.
 SIGNOFF_DIR    := $(BUILD_DIR)/signoff/snapshot_engine
 
 .PHONY: eco
@@ -281,12 +285,24 @@ eco: $(STAMP_DIR)/eco.done
 
 $(STAMP_DIR)/eco.hash: FORCE $(STAMP_DIR)/finish.done
 	$(call hash_inputs,eco,flow/snapshot_engine/eco.tcl flow/snapshot_engine/eco_grid.tcl flow/snapshot_engine/eco_clock.tcl \
+	    flow/snapshot_engine/eco_extract.tcl flow/snapshot_engine/eco_slew.tcl \
 	    flow/snapshot_engine/port_registers.tcl $(STAMP_DIR)/finish.done,$(ECO_SCOPE),ECO)
 
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/finish.done
 	rm -rf $(ECO_DIR)
 	$(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SCOPE=$(ECO_SCOPE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/eco.tcl \
 	    RUN_LOG_NAME_STEM=eco ECO_SOURCE_DIR=$(RESULTS_DIR)
+	if test ! -s $(ECO_DIR)/6_1_fill.odb; then \
+	    for round in 1 2 3 4; do \
+	        $(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/eco_extract.tcl \
+	            RUN_LOG_NAME_STEM=eco_extract$$round ECO_ROUND=$$round || exit 1; \
+	        $(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/snapshot_engine/eco_slew.tcl \
+	            RUN_LOG_NAME_STEM=eco_slew$$round ECO_ROUND=$$round || exit 1; \
+	        if test -s $(ECO_DIR)/6_1_fill.odb; then break; fi; \
+	        test -s $(ECO_DIR)/eco_route$$((round + 1)).odb || exit 1; \
+	    done; \
+	fi
+	test -s $(ECO_DIR)/6_1_fill.odb
 	$(ORFS_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $(ECO_DIR)/6_final.gds
 	cp $< $@

@@ -283,108 +283,15 @@ global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
-# Slew and capacitance on the new wires
+# The routed database
 # ----------------------------------------------------------------------------
 
-# A net routed again takes a new path, which the repair above could only
-# estimate. On run 27 the scan enable net6740 (BUFx10, 107 pins) lost its
-# wire because a kept wire reached a pin outside its access windows, and
-# its new route gave 27 of its pins 327.7 ps at SS against the Liberty
-# limit of 320 ps (278.2 ps before the ECO): sign-off's electrical check
-# failed. On run 28 the gate upsizing above (ICGx2 to ICGx4) loaded the
-# enable nets of the ordering-table gates, such as the NOR2x1 that drives
-# four ENA pins of table_entry[30] over about 65 um, and 48 ENA pins came
-# out at up to 417.6 ps at SS: the repair above had seen only 10 slew
-# misses, since it estimates a net whose pins changed from its wire load.
-# So the routed block is extracted as the finish stage extracts
-# it, slew and capacitance are repaired once more on those parasitics
-# with the same margins, and the nets of the cells that this adds or
-# resizes are routed again.
+# Slew and capacitance are repaired once more on the extracted wires by
+# eco_extract.tcl and eco_slew.tcl, in sessions of their own: the
+# extraction drops the detailed router's patches (minimum-area and
+# end-of-line fills) from the database that it runs on, and on runs 29 and
+# 30 the database written after it gave 21,694 routing violations at
+# sign-off. So this session writes the routed database, and no database
+# that has been extracted is written again.
 file mkdir $::env(RESULTS_DIR)
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    puts "eco: $name: [sta::max_slew_violation_count] slew and\
-        [sta::max_capacitance_violation_count] capacitance misses on the extracted wires"
-}
-# Up to three rounds, each ending on a fresh extraction; a round in which
-# the repair changes no cell ends the loop.
-for {set round 1} {$round <= 3} {incr round} {
-    eco_extract eco_route$round
-
-    set locations [dict create]
-    foreach inst [$block getInsts] {
-        dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    global_route -start_incremental
-    repair_design -slew_margin 5 -cap_margin 5 -verbose
-
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $locations $name]
-            || [dict get $locations $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            lappend changed $inst
-        }
-    }
-    puts "eco: round $round: [llength $changed] cells added or resized on the extracted wires"
-    if {[llength $changed] == 0} {
-        global_route -end_incremental -allow_congestion
-        break
-    }
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $locations $name]
-            && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: round $round: [dict size $touched] nets to route again after the slew repair"
-    global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route[expr {$round + 1}]_drc.rpt -verbose 1
-    if {$round == 3} {
-        eco_extract eco_route4
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-file mkdir $::env(RESULTS_DIR)
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/eco_route1.odb
