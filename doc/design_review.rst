@@ -21,7 +21,7 @@ Case C1 was found by sign-off run 14 and not by a review, and its fix
 changes only how the merge stage is built, so the loop, its bypasses and
 the latency stay as reviewed. The plan of release 1.1 (clock tree and hold
 recovery) was read once against the records of release 1.0, which gave
-cases H1 to H5.
+cases H1 to H6.
 
 The findings are listed below. Testbench runs are named as given to
 ``+test=``, the Murphi models are run by ``make model``, and flow and
@@ -160,12 +160,12 @@ sign-off runs are named by their record under ``runs/``.
      - Release 1.0's worst hold at FF is +2.4 ps on the input ``hw_data[24]``, whose capture register is already inside the port window. Taking the 16 ps hold margin off every class would take it off the input ports too, and their hold at FF would fall.
      - Serious
      - The margin is set by class from the gap between the flow's estimate and sign-off at FF, measured on release 1.0: 4.2 ps covers 99% of the scan inputs, 7.6 ps the memory inputs and 2.5 ps the input ports, where the estimate is pessimistic. The flow repairs at 8 ps. Leaves with registers behind input ports are aimed 15 ps before the mean, so that the inputs need less hold (*Snapshot engine: plan*, section 5.4).
-     - ``runs/run22_clock_measurements.rst`` (gap by class). Sign-off hold at FF and ``make hold-report`` on the 1.1 release run, not yet made
+     - ``runs/run22_clock_measurements.rst`` (gap by class). Release run 32 (``runs/release_1_1.rst``): sign-off hold at FF +2.4 ps (between two ordering-table registers), and +6.9 ps on the paths through the input-port hold cells by ``make hold-report``
    * - H2
      - Removing the root delay chain lowers the mean clock arrival, and subtrees below the table gates raise it, so the pin windows published in the integration notes (inputs up to 849 ps after the ``clk`` edge) would move.
      - Serious
      - The tree is built to release 1.0's mean arrival of 289.2 ps at SS within 10 ps. On the global-route estimate, which is 28.7 ps late on average, that is 318 ps within 10 ps. A larger move is stated as an interface change.
-     - ``make clock-report`` of the 1.1 release run, not yet made. The trials of ``runs/run23_clock_trials.rst`` read 293 to 302 ps on the global-route estimate, 6 to 15 ps below the gate
+     - ``make clock-report`` of release run 32: 298.6 ps at SS and 194.0 ps at FF, +9.4 and +8.3 ps from 1.0, within the 10 ps; the mean ``axi_clk`` arrival moved by +51 ps at SS and is stated as an interface change in the integration notes (``runs/release_1_1.rst``). The trials of ``runs/run23_clock_trials.rst`` read 293 to 302 ps on the global-route estimate, 6 to 15 ps below the gate
    * - H3
      - Trees below the ordering table's gates overflowed global routing in run 7, because each entry's flip-flops are spread over the table by the bit-sliced logic and every subtree put its buffers at the table's centre.
      - Serious
@@ -185,4 +185,4 @@ sign-off runs are named by their record under ``runs/``.
      - Minor finding of the same reading: "no hold cell on the ten worst setup paths" is met as soon as merge-loop paths fill the ten, whatever the hold cells do elsewhere.
      - Minor
      - The target is no hold cell on a path with less than 50 ps of setup slack at SS, counted by ``make hold-report`` (32 such cells in release 1.0).
-     - ``runs/run22_clock_measurements.rst``. The 1.1 release run, not yet made
+     - ``runs/run22_clock_measurements.rst``. ``make hold-report`` on release run 32: no hold cell on a path under 50 ps of setup at SS (``runs/release_1_1.rst``)

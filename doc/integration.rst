@@ -23,9 +23,11 @@ the epoch bitmaps), built for 800 MHz at the slow corner.
 Ports, formats, registers and the outcome of every request are given in
 *Snapshot engine: interface specification*, and the floorplan, clocking and
 budgets are derived in *Snapshot engine: plan*. The block is signed off as
-release 1.0. Figures that depend on the final layout are those of run 21,
-the release run, each marked with its run, and are kept in the
-tables of sections 3.2, 4.1, 6.2, 7 and 9.2.
+release 1.1. Figures that depend on the final layout are those of run 32,
+the release run of 1.1, each marked with its run, and are kept in the
+tables of sections 3.2, 4.1, 6.2, 7 and 9.2. Release 1.1 rebuilt the clock
+tree, and section 3.4 gives what moved at the pins against release 1.0
+(run 21).
 
 2 Placement in the controller
 =============================
@@ -122,12 +124,12 @@ over the register clock pins, from the ``clk`` edge at the pin.
 ========================================================  ================  ================  ==============
 Figure                                                    SS                FF                Run
 ========================================================  ================  ================  ==============
-Mean ``clk`` arrival at the registers                     289 ps            186 ps            sign-off run 21
-Mean ``axi_clk`` arrival at the registers                 285 ps            182 ps            sign-off run 21
-Clock skew over all registers                             107 ps                              sign-off run 21
-Skew of the ``clk`` port registers from the mean          49.9 ps                             sign-off run 21
-Skew of the ``axi_clk`` port registers from the mean      11.5 ps                             sign-off run 21
-Largest register clock-pin slew at TT                     56.2 ps                             sign-off run 21
+Mean ``clk`` arrival at the registers                     299 ps            194 ps            sign-off run 32
+Mean ``axi_clk`` arrival at the registers                 336 ps            215 ps            sign-off run 32
+Clock skew over the ``clk`` registers and macros          64.4 ps           48.2 ps           run 32, ``make clock-report``
+Skew of the ``clk`` port registers from the mean          35.2 ps           25.1 ps           sign-off run 32
+Skew of the ``axi_clk`` port registers from the mean      43.1 ps           27.7 ps           sign-off run 32
+Largest register clock-pin slew at TT                     52.6 ps                             sign-off run 32
 ========================================================  ================  ================  ==============
 
 The port register skew is held to 5% of the period (62.5 ps), and every
@@ -138,13 +140,33 @@ slew limit at TT.
 ---------------------------------------
 
 Every port budget counts from the mean clock arrival at the block's port
-registers, not from the ``clk`` pin. With the run 21 tree, a budget of 560 ps
-therefore lets a host input reach its pin up to 289 + 560 = 849 ps after the
+registers, not from the ``clk`` pin. With the run 32 tree, a budget of 560 ps
+therefore lets a host input reach its pin up to 299 + 560 = 859 ps after the
 ``clk`` edge at the pin at SS, and no input may change before the mean arrival
-(289 ps at SS, 186 ps at FF). The timing model states the same timing as arcs
+(299 ps at SS, 194 ps at FF). The AXI4-Lite inputs count from the mean
+``axi_clk`` arrival (336 ps at SS, 215 ps at FF). The timing model states the same timing as arcs
 from the ``clk`` pin, which already hold the insertion delay, so the
 controller must time the block with a propagated clock. With an ideal clock
 OpenSTA takes the model's clock tree path out of its arcs.
+
+3.4 Changes against release 1.0
+-------------------------------
+
+Release 1.1 moved the clock arrivals at the port registers, and with them
+the pin windows of section 4.1:
+
+* ``clk``: the mean arrival rose from 289 to 299 ps at SS and from 186 to
+  194 ps at FF (+9.4 and +8.3 ps), so every ``clk`` input may arrive about
+  10 ps later and must not change before the new mean. The port registers
+  lie closer to it (35.2 ps against 49.9 ps at SS).
+* ``axi_clk``: the mean arrival at the AXI4-Lite registers rose from 285 to
+  336 ps at SS and from 182 to 215 ps at FF. This is an interface change:
+  an AXI4-Lite input may arrive up to 1,586 ps after the ``clk`` edge that
+  ``axi_clk`` passes (1,535 ps in 1.0), and must not change before 336 ps at
+  SS and 215 ps at FF, which is 51 ps (SS) and 33 ps (FF) more hold than
+  release 1.0 asked of the controller's AXI4-Lite master.
+
+The timing models of release 1.1 hold these arrivals in their arcs.
 
 4 Interfaces
 ============
@@ -160,16 +182,16 @@ data pin including its setup (outputs). Its hold side is 0 ps in every case.
 ==================  =======================================  ======  =======  =======  ===========================
 Interface           Pins                                     Edge    Clock    Budget   Latest input at pin, SS
 ==================  =======================================  ======  =======  =======  ===========================
-Host write          hw_valid, hw_ready, hw_data[63:0]        north   clk      560 ps   849 ps (run 21)
-Host read           hr_valid, hr_ready, hr_data[63:0]        north   clk      560 ps   849 ps (run 21)
-Response            rsp_valid, rsp_ready, rsp_data[39:0]     north   clk      560 ps   849 ps (run 21)
-Destage command     dst_valid, dst_ready, dst_data[47:0]     south   clk      680 ps   969 ps (run 21)
-Destage completion  cpl_valid, cpl_ready, cpl_data[63:0]     south   clk      680 ps   969 ps (run 21)
-Pass-through in     dma_in_valid, dma_in_data[575:0]         west    clk      500 ps   789 ps (run 21)
+Host write          hw_valid, hw_ready, hw_data[63:0]        north   clk      560 ps   859 ps (run 32)
+Host read           hr_valid, hr_ready, hr_data[63:0]        north   clk      560 ps   859 ps (run 32)
+Response            rsp_valid, rsp_ready, rsp_data[39:0]     north   clk      560 ps   859 ps (run 32)
+Destage command     dst_valid, dst_ready, dst_data[47:0]     south   clk      680 ps   979 ps (run 32)
+Destage completion  cpl_valid, cpl_ready, cpl_data[63:0]     south   clk      680 ps   979 ps (run 32)
+Pass-through in     dma_in_valid, dma_in_data[575:0]         west    clk      500 ps   799 ps (run 32)
 Pass-through out    dma_out_valid, dma_out_data[575:0]       east    clk      500 ps
-AXI4-Lite           axil_*                                   north   axi_clk  1.25 ns  1,535 ps (run 21)
-Clock enable        axi_clk_en                               north   clk      560 ps   849 ps (run 21)
-Scan, func          scan_in, scan_out                        north,  clk      560 ps   849 ps (run 21)
+AXI4-Lite           axil_*                                   north   axi_clk  1.25 ns  1,586 ps (run 32)
+Clock enable        axi_clk_en                               north   clk      560 ps   859 ps (run 32)
+Scan, func          scan_in, scan_out                        north,  clk      560 ps   859 ps (run 32)
                                                              south
 Scan, shift         scan_in, scan_out, scan_en               north,  clk      4 ns
                                                              south
@@ -303,8 +325,8 @@ given below.
 Rail  Feed points  Bump pitch   Drop of the block    Left of 3% (21 mV) for the      Run
                                                      controller's grid and bumps
 ====  ===========  ===========  ===================  ==============================  ==============
-VDD   56           50 um        8.24 mV (1.18%)      12.8 mV (1.82%)                 sign-off run 21
-VSS   56           50 um        18.2 mV (2.59%)      2.8 mV (0.41%)                  sign-off run 21
+VDD   56           50 um        8.26 mV (1.18%)      12.7 mV (1.82%)                 sign-off run 32
+VSS   56           50 um        18.2 mV (2.60%)      2.8 mV (0.40%)                  sign-off run 32
 ====  ===========  ===========  ===================  ==============================  ==============
 
 The drops of the controller's grid and of the block add, so the 3% of the
@@ -312,7 +334,8 @@ specification is shared between the levels. The block's share is its own
 drop as measured, and the rest is left to the controller. A controller that
 feeds the M9 straps less densely than the 50 um pitch must have the block's
 drop judged again. The block's power with the testbench's workload activity
-is 69.3 mW, of which the ten macros take 55.2 mW (sign-off run 21).
+is 70.7 mW, of which the ten macros take 55.2 mW (sign-off run 32; 69.3 mW
+in release 1.0, run 21, the clock network of 1.1 taking 1.5 mW more).
 
 7 Memory change
 ===============
@@ -328,11 +351,11 @@ unchanged, as the testbench's workload shows below.
 =====================  ===========================  ============  ===============
 Figure                 Meaning                      Measured      Run
 =====================  ===========================  ============  ===============
-lookup_latency_cycles  Host lookup, at most 7       5 cycles      sign-off run 21
-lookup_rate_pct        Lookups and write-backs      99.99%        sign-off run 21
+lookup_latency_cycles  Host lookup, at most 7       5 cycles      sign-off run 32
+lookup_rate_pct        Lookups and write-backs      99.99%        sign-off run 32
                        per cycle, at least 99%
-passthrough_cycles     Pass-through, exactly 2      2 cycles      sign-off run 21
-destages_in_flight     At least ORDER_DEPTH (80)    80            sign-off run 21
+passthrough_cycles     Pass-through, exactly 2      2 cycles      sign-off run 32
+destages_in_flight     At least ORDER_DEPTH (80)    80            sign-off run 32
 =====================  ===========================  ============  ===============
 
 The memory set-up script ``scripts/memory_setup.tcl`` makes a run-time copy of
@@ -449,18 +472,18 @@ Sign-off does not judge a block's model against its layout either.
 9.2 Results
 -----------
 
-The results on the views of the run 21 database are listed below. The port
+The results on the views of the run 32 database are listed below. The port
 times that neither side has are those of the unread input bits, the two
 constant response bits, ``scan_en`` and the hold side of the resets.
 
 ==============================================================  ==================  ==================  ======
 Figure                                                          SS                  FF                  Run
 ==============================================================  ==================  ==================  ======
-Port times compared                                             2,205               2,205               run 21
-Port times in neither the model nor the layout                  245                 245                 run 21
-Largest difference of setup, hold and late clock-to-output      0.01 ps             0.01 ps             run 21
-Delay of the 10 fF held in the model's clock-to-output          up to 27.3 ps       up to 12.6 ps       run 21
-Early clock-to-output of the layout below the model's           up to 286 ps        up to 153 ps        run 21
+Port times compared                                             2,205               2,205               run 32
+Port times in neither the model nor the layout                  245                 245                 run 32
+Largest difference of setup, hold and late clock-to-output      0.01 ps             0.01 ps             run 32
+Delay of the 10 fF held in the model's clock-to-output          up to 27.4 ps       up to 12.6 ps       run 32
+Early clock-to-output of the layout below the model's           up to 247 ps        up to 159 ps        run 32
 ==============================================================  ==================  ==================  ======
 
 ``make test-handoff-check`` writes the slow model again with the driving

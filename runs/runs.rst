@@ -74,6 +74,11 @@ Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold  
      ECO's extraction
 30   run 29 at 6 threads           routed, signed  +35.3      0           +2.5   0         10,694 21,167
                                    off (FAIL)
+31   make signoff at 46de45b, 8    routed, signed  +35.3      0           +2.4   0         0      21,167
+     threads, ECO sessions apart   off, PASS
+32   release 1.1: make signoff at  routed, signed  +35.3      0           +2.4   0         0      21,167
+     46de45b on a clean checkout,  off, PASS
+     6 threads
 ===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
@@ -93,7 +98,11 @@ placement, each stage in a build folder of its own, and their figures are
 the flow's own at the last stage reached. Runs 29 and 30 run the same
 commit from clean checkouts, at 8 and 6 threads; at 6 threads every stage
 before the routed ECO repeats run 28, so run 30's ECO is the new ECO on
-run 28's database. Run 17 is
+run 28's database. Run 32 is one ``make signoff`` on a clean checkout with an
+empty build folder and the locked limits beside it, recorded with
+``--record``; it gave SIGNOFF PASS and is release 1.1
+(``release_1_1.rst``). Run 31 built the same commit at 8 threads, from a
+clone fast-forwarded to it before the ECO, with the same figures. Run 17 is
 the flow's estimate at placement, in an outline of its own. The DRC of
 run 18 was not reached, because that sign-off was stopped once its timing
 was read.
@@ -159,6 +168,10 @@ the runs that decided something are in this folder:
   extraction, which cleared the slew of run 28 and lost the router's
   patches to the extraction, failing routing, DRC and LVS (runs 29 and
   30).
+- ``release_1_1.rst``: the ECO's extraction rounds in sessions of their
+  own, the release run of 1.1, its verdicts, figures against release 1.0,
+  own scripts, hand-off views, missed targets and interface change (runs
+  31 and 32).
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6;
-``route_timing.txt`` and ``route_congestion.txt`` hold those of run 21.
+``route_timing.txt`` and ``route_congestion.txt`` hold those of run 32.

@@ -14,9 +14,9 @@ fakeregfile_128x64 bitmaps, destages the oldest sealed epoch to the back end,
 and carries a 576-bit host-DMA bus from west to east through two register
 stages. It is closed on ASAP7 at 800 MHz as one flat block.
 
-![Routed layout of release 1.0 (run 21)](doc/figures/layout.png)
+![Routed layout of release 1.1 (run 32)](doc/figures/layout.png)
 
-The picture shows the released block (run 21) by instance kind: directory
+The picture shows the released block (run 32) by instance kind: directory
 and bitmap macros, register columns of the pass-through bus at the west and
 east edges, flip-flops and clock gates.
 
@@ -32,72 +32,71 @@ PASS (27 checks passed), and `signoff run signoff/snapshot_engine.toml
 the record among them). The project's own scripts passed on it, and the
 hand-off views were built from it (`runs/release_1_0.rst`).
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 rebuilds the clock tree so that hold repair has little left to
-do, with the specification's targets and the frozen outline unchanged. Its
-own targets, on the release run's sign-off: `clk` skew at most 60 ps at SS
-(1.0: 107.1 ps), the mean clock arrival within 10 ps of 1.0's 289.2 ps,
-port registers within 30 ps of it, hold at FF on the inputs no worse than
-+2.4 ps, at most 2,000 hold-repair cells with at most 500 on scan inputs,
-none on a path under 50 ps of setup slack, cell area at most 5,600 um2
-and power below 69.3 mW. It is not released, and the block signed off
-is still release 1.0 (tag `v1.0`).
+Release 1.1 is the block of run 32. It rebuilds the clock tree so that hold
+repair has little left to do; the specification's targets, the locked
+limits, the frozen outline, the RTL and the locked testbench are those of
+1.0. Its block was built and signed off by one `make signoff` (run 32) on
+a clean checkout of commit 46de45b with an empty build folder and the
+locked limits beside it, at 6 threads: SIGNOFF PASS (28 checks passed,
+the lock among them). `signoff run signoff/snapshot_engine.toml -D
+variant=repair --release` on the same database is run at this revision
+and recorded in `runs/release_1_1.rst`. Run 31, the same commit at
+8 threads, gave the same figures. The project's own scripts passed on the
+database, and the hand-off views were built from it and passed `make
+handoff-check` (`runs/release_1_1.rst`).
 
-The tree (*Snapshot engine: plan*, section 5.4) copies every clock gate
-but the AXI4-Lite one among its flip-flops, so that no tree hangs below a
-gate, balances it at global route on the routed estimate, first by
-subtrees and then leaf by leaf with delay buffers, aims the memories' and
-the input ports' leaves early, and repairs hold once, after the balance
-(`runs/run23_clock_trials.rst`, `runs/run25_leaf_balance.rst`). Runs 27
-and 28, each one `make signoff` on a clean checkout with the locked limits
-beside it, routed it without a violation and met setup and hold in both
-modes at both corners, but sign-off failed on slew, so 1.1 is not
-released (`runs/run27_leaf_balance_routed.rst`, `runs/run28_eco_gates.rst`).
-Run 27 failed on clock slew at TT behind small gate copies and on 27
-scan-enable pins that the routed ECO had slowed; run 28 gives such gates
-the next larger size in the ECO, which cleared the clock slew, and failed
-on the enables of those gates, which the ECO's repair had estimated from
-wire loads:
+What changed, all in the flow (*Snapshot engine: plan*, section 5.4):
+every clock gate but the AXI4-Lite one is copied by location among its
+flip-flops, so that no tree hangs below a gate, and the root delay chain
+and the local group buffers are gone; the tree is balanced at global route
+on the routed estimate, by subtrees and then leaf by leaf with delay
+buffers, with the memories' and the input ports' leaves aimed early; hold
+is repaired once, after the balance, with a margin set by class from the
+measured gap; the scan chains are dealt out by clock leaf; the routed ECO
+gives slow gate copies the next larger size and repairs slew on its own
+extraction, in sessions that never write an extracted database
+(`runs/run23_clock_trials.rst`, `runs/run25_leaf_balance.rst`,
+`runs/run28_eco_gates.rst`, `runs/run29_eco_extraction.rst`).
 
-    SIGNOFF FAIL snapshot_engine (not signed off): 27 passed; failed: electrical
-    fail slew/func/SS: 48 pins over; worst u_ordering_table.table_entry[30].u_tag_gate.u_cell_copy3/ENA 0.4176 ns (at most 0.32)
+| Figure | Release 1.0 (run 21, commit 5b39682) | Release 1.1 (run 32, commit 46de45b) | 1.1 target |
+|---|---|---|---|
+| `clk` skew at SS / FF (`make clock-report`) | 107.1 / 90.5 ps | 64.4 / 48.2 ps | 60 ps at SS: missed |
+| Mean `clk` arrival at SS / FF | 289.2 / 185.7 ps | 298.6 / 194.0 ps | within 10 ps: met |
+| Port registers of `clk` from the mean, SS / FF | 49.9 ps / -- | 35.2 / 25.1 ps | 30 ps: missed at SS |
+| Hold at FF, input-port class (`make hold-report`) | +2.4 ps | +6.9 ps | at least +2.4 ps: met |
+| Worst hold at SS / FF (sign-off) | +18.0 / +2.4 ps | +12.9 / +2.4 ps | -- |
+| Hold-repair cells | 6,254 | 2,288 | 2,000: missed |
+| of them on scan inputs / memory inputs / input ports / functional | 2,187 / 480 / 1,358 / 2,223 | 360 / 64 / 863 / 1,001 | scan 500: met |
+| Hold cells on paths under 50 ps of setup at SS | 32 | 0 | none: met |
+| Cell area (`cell_area_um2`) | 5,887.6 um2 | 5,576.8 um2 | 5,600 um2 (goal): met |
+| of it clock network / registers / hold cells / other logic (`make cost-breakdown`) | 270.1 / 2,985.7 / 638.2 / 1,993.6 | 348.9 / 2,985.6 / 233.5 / 2,008.8 | -- |
+| Power (`power_mw`, workload at TT) | 69.3 mW | 70.67 mW | below 69.3 mW (goal): missed |
+| of it clock network / registers / hold cells / other logic / macros | 4.09 / 5.44 / 0.47 / 4.09 / 55.22 | 5.58 / 5.44 / 0.21 / 4.21 / 55.22 | -- |
+| Setup WNS at SS, func / shift | +19.0 / +1,149 ps | +35.3 / +1,140 ps | met |
+| Clock-pin slew at TT / Liberty slew at SS | 56.2 / 295.2 ps | 52.6 / 302.1 ps | 60 / 320 ps (limits) |
+| Static drop VDD / VSS | 1.18% / 2.59% | 1.18% / 2.60% | 3% (limit) |
+| Placed cells / SLVT share | 36,175 / 4.8% | 32,445 / 5.2% | 32% (limit) |
+| Bench: lookup latency, pass-through, rate, destages in flight | 5, 2, 99.99%, 80 | 5, 2, 99.99%, 80 | as 1.0 |
 
-| Figure | Release 1.0 (run 21, commit 5b39682) | Run 27 (commit ee00fdb) | Run 28 (commit e4cc0b0) | 1.1 target |
-|---|---|---|---|---|
-| `clk` skew at SS / FF (`make clock-report`) | 107.1 / 90.5 ps | 64.2 / 53.0 ps | 64.5 / 48.2 ps | 60 ps at SS |
-| Mean `clk` arrival at SS / FF | 289.2 / 185.7 ps | 301.3 / 194.9 ps | 298.6 / 194.1 ps | within 10 ps |
-| Port registers from the mean, SS / FF | 49.9 ps / -- | 33.6 / 24.1 ps | 35.2 / 25.1 ps | 30 ps |
-| Setup WNS at SS | +19.0 ps | +8.2 ps | +35.3 ps | met |
-| Worst hold slack / input-port class at FF | +2.4 / +2.4 ps | +4.0 / -- ps | +2.2 / +6.0 ps | inputs at least +2.4 ps |
-| Hold-repair cells (`make hold-report`) | 6,254 | 3,234 | 2,288 | 2,000 |
-| of them on scan inputs / memory inputs / input ports / functional | 2,187 / 480 / 1,358 / 2,223 | 1,040 / 86 / 1,126 / 982 | 360 / 64 / 863 / 1,001 | scan 500 |
-| Hold cells on paths under 50 ps of setup at SS | 32 | 7 | 0 | none |
-| Cell area (`cell_area_um2`) | 5,887.6 um2 | 5,670.4 um2 | 5,575.8 um2 | 5,600 um2 (goal) |
-| Power (`power_mw`, workload) | 69.3 mW | 70.81 mW | 70.67 mW | below 69.3 mW (goal) |
-| Clock-pin slew at TT | 56.2 ps | 66.8 ps (fail) | met | 60 ps (limit) |
-| Data slew at SS | 295.2 ps | 327.7 ps (fail) | 417.6 ps (fail) | 320 ps (limit) |
+Open, each in `signoff/pending` under a name of the project's own (so
+sign-off passes it by) with its best figure and cause, after three runs
+with different trees or repairs missed it: the skew (64.4 ps against 60)
+and the port spread at SS (35.2 ps against 30), both set at the early end
+by the input and scan port registers, whose leaves are aimed 15 ps before
+the mean so that the inputs keep their hold; the hold-cell count (2,288
+against 2,000, 737 of them on `dma_in`); and power (70.67 mW against 69.3,
+the clock network 1.5 mW above 1.0's). None is a limit of the
+specification.
 
-Runs 29 and 30 (commit 1f1055d, clean checkouts at 8 and 6 threads,
-equal figures) make the routed ECO extract its own wires and repair slew
-on them: the 48 enable pins were mended, and electrical, clocks and slack
-passed, but the extraction after the ECO's last route dropped the
-router's patches, so sign-off failed on routing, DRC and LVS
-(`runs/run29_eco_extraction.rst`):
-
-    SIGNOFF FAIL snapshot_engine (not signed off): 25 passed; failed: routing, drc, lvs; ...
-    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
-
-Run 29's figures: setup +35.3 ps at SS, hold +2.5 ps at FF, cell area
-5,576.8 um2, power 70.67 mW, clock-pin slew at TT 52.8 ps; the clock
-figures equal run 28's.
-
-Open: the ECO must keep the database routed before its last extraction
-(not yet made), and the targets missed above: skew (64.5 ps against 60),
-the port spread at SS (35.2 ps against 30), the hold-cell count (2,288
-against 2,000) and power (70.67 mW against 69.3). `flow/` at this
-revision builds that tree and fails sign-off as run 29 did; release 1.0
-is rebuilt from its tag and stays the signed-off block.
+Interface change: the mean `clk` arrival moved by +9.4 ps at SS (within
+the target), so the host inputs' latest arrival is now 859 ps after the
+`clk` edge. The mean `axi_clk` arrival at the AXI4-Lite registers moved
+from 285 to 335.8 ps at SS and from 182 to 214.9 ps at FF, beyond 10 ps:
+AXI4-Lite inputs may now arrive up to 1,586 ps after the `clk` edge at SS
+and must not change before 336 ps (SS) and 215 ps (FF).
+`doc/integration.rst` gives the 1.1 figures.
 
 ## Targets and results of release 1.0
 
@@ -134,7 +133,7 @@ The block is signed off: `make signoff` of run 21 gave SIGNOFF PASS with
 27 checks passed and none open; lock, frozen, antenna, rebuilt, levels,
 faults and record had nothing to judge there (the clone sat where the
 locked limits were not reachable, and the record was being written), and
-the `--release` run compared the lock. `signoff/pending` is gone. The
+the `--release` run compared the lock. `signoff/pending` was removed for 1.0. The
 project's own scripts pass on the released database: check-withdrawn,
 check-floorplan (outline, starting utilization 51.97%, SLVT 4.8%, 16
 chains), scan-shift (16 chains flushed at 10 ns), reset-x (RTL and
@@ -206,7 +205,7 @@ Icarus Verilog, KLayout and tclsh, and rumur for the protocol models.
 | `constraints/` | SDC of the flow and of the sign-off modes `func` and `shift` |
 | `flow/` | Flow settings and the block's floorplan, power, scan, clock and ECO scripts |
 | `scripts/` | Memory set-up script, the project's own checks and the hand-off check |
-| `signoff/` | Sign-off configuration and locked limits (no open item is pending) |
+| `signoff/` | Sign-off configuration, locked limits and the pending list (the project's own missed 1.1 targets; no sign-off check is open) |
 | `doc/` | Plan, interface specification, integration notes, design review, models |
 | `runs/` | Run table, run records and report excerpts |
 | `tests/cases/` | Test inputs written by the project |
