@@ -67,10 +67,20 @@ extraction had none.
 
     SIGNOFF PASS snapshot_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``signoff run signoff/snapshot_engine.toml -D variant=repair --release``
-is run on the same database, in a folder of its own, once this record and
-the recorded figures are committed; its verdict is added to this record
-then.
+``signoff run signoff/snapshot_engine.toml -D variant=repair --release``,
+on the same database in a folder of its own, with the clone fast-forwarded
+to commit b700960 (run 32's commit with this record, the recorded figures,
+the integration notes and the pending list, none of them a flow input)::
+
+    SIGNOFF PASS snapshot_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It passed the lock (3 of 3 items) and the record (21 of 21 figures within
+2% of ``runs/signoff.csv`` as run 32 wrote it). The rows of
+``signoff/pending`` carry names that are no sign-off configuration's, so
+sign-off passes them by: they list the project's own missed targets
+(section 5), and no check of sign-off is open. CI (``.ci/run`` on a fresh
+clone with an empty home folder, 8 threads) passed at b700960 in 9 min 24 s,
+beside the release run.
 
 3 Figures
 =========

@@ -34,15 +34,15 @@ hand-off views were built from it (`runs/release_1_0.rst`).
 
 ## Release 1.1
 
-Release 1.1 is the block of run 32. It rebuilds the clock tree so that hold
+Release 1.1 is tagged `v1.1`. It rebuilds the clock tree so that hold
 repair has little left to do; the specification's targets, the locked
 limits, the frozen outline, the RTL and the locked testbench are those of
 1.0. Its block was built and signed off by one `make signoff` (run 32) on
 a clean checkout of commit 46de45b with an empty build folder and the
 locked limits beside it, at 6 threads: SIGNOFF PASS (28 checks passed,
-the lock among them). `signoff run signoff/snapshot_engine.toml -D
-variant=repair --release` on the same database is run at this revision
-and recorded in `runs/release_1_1.rst`. Run 31, the same commit at
+the lock among them), and `signoff run signoff/snapshot_engine.toml -D
+variant=repair --release` on the same database, at commit b700960, gave
+SIGNOFF PASS (29 passed, the lock and the record among them). Run 31, the same commit at
 8 threads, gave the same figures. The project's own scripts passed on the
 database, and the hand-off views were built from it and passed `make
 handoff-check` (`runs/release_1_1.rst`).
