@@ -21,65 +21,70 @@ Area is the core area.
 
 The runs are listed below.
 
-===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
-Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold   Overflow  DRC    Area (um2)
-===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
-1    RTL of 16:48, first scripts   global place    +124.7     0           --     7.6%      --     20,406
-2    run 1 with legalization only  detailed place  +79.2      0           --     6.8%      --     20,406
-3    RTL of 17:08, banded columns  detailed place  +98.6      0           --     5.1%      --     21,153
-4    run 3, comments only          detailed place  +98.6      0           --     5.1%      --     21,153
-5    RTL of 17:57                  detailed place  -80.6      -8,414.6    --     6.1%      --     21,168
-6    run 5 with setup repair       detailed place  -18.3      -439.8      --     6.1%      --     21,168
-7    run 5 copy, clock tree trial  clock tree      +6.7       0           +1.7   --        --     21,168
-8    run 6, bitmaps moved, macro   detailed place  +107.2     0           --     6.1%      --     21,168
+===  ============================  ==============  =========  ==========  =====  ========  ======  ==========
+Run  State                         Stage reached   WNS (ps)   TNS (ps)    Hold   Overflow  DRC     Area (um2)
+===  ============================  ==============  =========  ==========  =====  ========  ======  ==========
+1    RTL of 16:48, first scripts   global place    +124.7     0           --     7.6%      --      20,406
+2    run 1 with legalization only  detailed place  +79.2      0           --     6.8%      --      20,406
+3    RTL of 17:08, banded columns  detailed place  +98.6      0           --     5.1%      --      21,153
+4    run 3, comments only          detailed place  +98.6      0           --     5.1%      --      21,153
+5    RTL of 17:57                  detailed place  -80.6      -8,414.6    --     6.1%      --      21,168
+6    run 5 with setup repair       detailed place  -18.3      -439.8      --     6.1%      --      21,168
+7    run 5 copy, clock tree trial  clock tree      +6.7       0           +1.7   --        --      21,168
+8    run 6, bitmaps moved, macro   detailed place  +107.2     0           --     6.1%      --      21,168
      grid with M7
-9    run 8 bitmaps, stitch and     global route    +2.8       0           +5.0   4.75%     --     21,167
+9    run 8 bitmaps, stitch and     global route    +2.8       0           +5.0   4.75%     --      21,167
      grid fixes, no macro M7
-10   run 8 placement, scripts of   clock tree      +18.3      0           +5.0   --        --     21,167
+10   run 8 placement, scripts of   clock tree      +18.3      0           +5.0   --        --      21,167
      run 9
-11   run 10 with table clock       routed, signed  -42.0      -746        -6.5   0         0      21,167
+11   run 10 with table clock       routed, signed  -42.0      -746        -6.5   0         0       21,167
      buffers and port delays       off
-12   ECO on run 11                 stopped in      --         --          --     --        --     21,167
+12   ECO on run 11                 stopped in      --         --          --     --        --      21,167
                                    routing
-13   grid ECO on run 11            signed off      -40.7      -641        -6.4   0         1,628  21,167
-14   run 13, vias on full straps   signed off      -40.7      -641        -6.4   0         0      21,167
-15   run 11 timed three ways       no layout       --         --          --     --        --     21,167
-16   RTL of 3257918, second full   routed, signed  +25.9      0           -3.0   0         0      21,167
+13   grid ECO on run 11            signed off      -40.7      -641        -6.4   0         1,628   21,167
+14   run 13, vias on full straps   signed off      -40.7      -641        -6.4   0         0       21,167
+15   run 11 timed three ways       no layout       --         --          --     --        --      21,167
+16   RTL of 3257918, second full   routed, signed  +25.9      0           -3.0   0         0       21,167
      pass                          off
-17   option B of the merge select  detailed place  +132.6     0           --     --        --     21,963
-18   full-scope ECO on run 16      routed, signed  -15.1      -15.2       -51.4  0         --     21,167
+17   option B of the merge select  detailed place  +132.6     0           --     --        --      21,963
+18   full-scope ECO on run 16      routed, signed  -15.1      -15.2       -51.4  0         --      21,167
                                    off
-19   grid ECO on run 16            signed off      +26.6      0           -3.8   0         0      21,167
-20   repair-scope ECO on run 16    signed off      +19.0      0           +2.4   0         0      21,167
-21   release: make signoff on a    routed, signed  +19.0      0           +2.4   0         0      21,167
+19   grid ECO on run 16            signed off      +26.6      0           -3.8   0         0       21,167
+20   repair-scope ECO on run 16    signed off      +19.0      0           +2.4   0         0       21,167
+21   release: make signoff on a    routed, signed  +19.0      0           +2.4   0         0       21,167
      clean checkout                off, PASS
-22   run 21 measured by branch     no layout       --         --          --     --        --     21,167
+22   run 21 measured by branch     no layout       --         --          --     --        --      21,167
      and class
-23   gate copies on the run 21     clock tree      +47.0      0           --     --        --     21,167
+23   gate copies on the run 21     clock tree      +47.0      0           --     --        --      21,167
      placement, trials a to e
-24   subtree balance at global     global route    +45.9      0           +8.0   0         --     21,167
+24   subtree balance at global     global route    +45.9      0           +8.0   0         --      21,167
      route, trials f to q
-25   leaf balance and hold at      global route    +40.7      0           +3.1   0         --     21,167
+25   leaf balance and hold at      global route    +40.7      0           +3.1   0         --      21,167
      global route, trials r to u
-26   make signoff at 15f7ff4,      detailed route  +45.9      0           +8.0   0         --     21,167
+26   make signoff at 15f7ff4,      detailed route  +45.9      0           +8.0   0         --      21,167
      stopped for runs 27 and 28
-27   make signoff at ee00fdb on    routed, signed  +8.2       0           +4.0   0         0      21,167
+27   make signoff at ee00fdb on    routed, signed  +8.2       0           +4.0   0         0       21,167
      a clean checkout: FAIL on     off (FAIL)
      clock slew and SE slew
-28   make signoff at e4cc0b0,      routed, signed  +35.3      0           +2.2   0         0      21,167
+28   make signoff at e4cc0b0,      routed, signed  +35.3      0           +2.2   0         0       21,167
      6 threads: FAIL on ENA slew   off (FAIL)
-29   make signoff at 1f1055d on    routed, signed  +35.3      0           +2.5   0         10,694 21,167
+29   make signoff at 1f1055d on    routed, signed  +35.3      0           +2.5   0         10,694  21,167
      a clean checkout, 8 threads:  off (FAIL)
      FAIL on patches lost by the
      ECO's extraction
-30   run 29 at 6 threads           routed, signed  +35.3      0           +2.5   0         10,694 21,167
+30   run 29 at 6 threads           routed, signed  +35.3      0           +2.5   0         10,694  21,167
                                    off (FAIL)
-31   make signoff at 46de45b, 8    routed, signed  +35.3      0           +2.4   0         0      21,167
+31   make signoff at 46de45b, 8    routed, signed  +35.3      0           +2.4   0         0       21,167
      threads, ECO sessions apart   off, PASS
-32   release 1.1: make signoff at  routed, signed  +35.3      0           +2.4   0         0      21,167
+32   release 1.1: make signoff at  routed, signed  +35.3      0           +2.4   0         0       21,167
      46de45b on a clean checkout,  off, PASS
      6 threads
-===  ============================  ==============  =========  ==========  =====  ========  =====  ==========
+33   run 32's flow with input      routed, signed  +35.1      0           +4.4   0         0       21,167
+     leaves aimed 5 ps early       off, PASS
+     (not committed), 6 threads
+34   make signoff at tag v1.0 on   routed, signed  +19.0      0           +2.4   0         0       21,167
+     a clean checkout, 8 threads   off, PASS
+===  ============================  ==============  =========  ==========  =====  ========  ======  ==========
 
 From run 11 on, the slack, hold and DRC columns are sign-off's figures
 (extracted parasitics, every mode and corner; DRC counts the markers
@@ -102,7 +107,14 @@ run 28's database. Run 32 is one ``make signoff`` on a clean checkout with an
 empty build folder and the locked limits beside it, recorded with
 ``--record``; it gave SIGNOFF PASS and is release 1.1
 (``release_1_1.rst``). Run 31 built the same commit at 8 threads, from a
-clone fast-forwarded to it before the ECO, with the same figures. Run 17 is
+clone fast-forwarded to it before the ECO, with the same figures. Run 33
+is release 1.1's flow with one uncommitted line changed, the aim of the
+input leaves, in a clone of commit 83be088 without the locked limits
+beside it. Run 34 is one ``make signoff`` on a clean clone of the tag
+``v1.0`` with an empty build folder, at 8 threads like run 21; its
+recorded figures equal run 21's (``runs/signoff.csv`` was rewritten with
+the same content), so release 1.0 still rebuilds from its tag. Runs 33
+and 34 ran side by side, at 6 and 8 threads. Run 17 is
 the flow's estimate at placement, in an outline of its own. The DRC of
 run 18 was not reached, because that sign-off was stopped once its timing
 was read.
@@ -172,6 +184,9 @@ the runs that decided something are in this folder:
   own, the release run of 1.1, its verdicts, figures against release 1.0,
   own scripts, hand-off views, missed targets and interface change (runs
   31 and 32).
+- ``run33_input_aim_trial.rst``: the input-port leaves aimed 5 ps early
+  instead of 15, routed and signed off: skew 59.98 ps and port spread
+  30.04 ps at SS, for 76 more hold-repair cells; not adopted (run 33).
 
 ``placement_timing.txt`` holds an excerpt of the stage report of run 6;
 ``route_timing.txt`` and ``route_congestion.txt`` hold those of run 32.

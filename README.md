@@ -30,7 +30,10 @@ changes no flow input, and sign-off ran there. The verdict is SIGNOFF
 PASS (27 checks passed), and `signoff run signoff/snapshot_engine.toml
 --release` on the same database gave SIGNOFF PASS (29 passed, the lock and
 the record among them). The project's own scripts passed on it, and the
-hand-off views were built from it (`runs/release_1_0.rst`).
+hand-off views were built from it (`runs/release_1_0.rst`). Run 34 rebuilt
+it from the tag `v1.0` on a clean checkout, with an empty build folder and
+8 threads: SIGNOFF PASS (27 passed), and the figures it recorded equal run
+21's.
 
 ## Release 1.1
 
@@ -88,7 +91,10 @@ by the input and scan port registers, whose leaves are aimed 15 ps before
 the mean so that the inputs keep their hold; the hold-cell count (2,288
 against 2,000, 737 of them on `dma_in`); and power (70.67 mW against 69.3,
 the clock network 1.5 mW above 1.0's). None is a limit of the
-specification.
+specification. Run 33 aimed the input leaves 5 ps early instead of 15.
+That gave 59.98 ps of skew and a 30.04 ps port spread at SS, at the cost
+of 76 more hold-repair cells and the `axi_clk` mean 9 ps later. It is
+recorded in `runs/run33_input_aim_trial.rst` and was not adopted.
 
 Interface change: the mean `clk` arrival moved by +9.4 ps at SS (within
 the target), so the host inputs' latest arrival is now 859 ps after the
