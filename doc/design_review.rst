@@ -44,7 +44,7 @@ sign-off runs are named by their record under ``runs/``.
    * - R2
      - A duplicate completion, or one for a command sent before a core reset, makes a reallocated or swept slot clean, and its data is lost on the next miss.
      - Serious
-     - A completion acts only when the ordering table holds its slot and epoch and the entry is dirty in that epoch. Any other completion is dropped and counted.
+     - A completion acts only when the ordering table holds its slot and epoch and the entry is dirty in that epoch. Any other completion is dropped and counted. A repeated completion that comes after a later command of the same slot and epoch is taken as that command's completion, so the back end must not send one (*Snapshot engine: interface specification*, section 6).
      - ``completions``, message model
    * - R3
      - A core reset in mid-traffic drops the DMA beats in both pass-through stages, and the bus has no ready to hold them back.

@@ -111,6 +111,10 @@ other. An enable that follows the divided clock instead would make
 ``axi_clk`` rise a core cycle after the master's clock and use up the
 AXI4-Lite budget. The gate output is high for 625 ps of each 2.5 ns.
 
+The block samples ``axil_rst_n`` only at ``axi_clk`` edges, so
+``axi_clk_en`` must keep alternating while ``axil_rst_n`` is low, at power-up
+too. The master's reset must therefore not stop the divider.
+
 In shift mode ``scan_en`` is 1 and the 16 chains shift at 100 MHz from
 ``scan_in`` on the north edge to ``scan_out`` on the south edge. ``scan_en``
 changes only between shift and capture.
@@ -211,10 +215,37 @@ clock generated inside a block cannot be named in its model. The controller's
 AXI4-Lite master runs on the divided clock, whose rising edges are the
 ``clk`` edges that ``axi_clk`` passes. The controller must therefore give the
 paths between its master and the block's ``axil_*`` pins two core cycles for
-setup and none extra for hold, for example with
-``set_multicycle_path 2 -setup`` and ``set_multicycle_path 1 -hold`` through
-those pins. The exception holds because the AXI4-Lite registers see only
-every other ``clk`` edge, in the phase that section 3.1 fixes.
+setup and none extra for hold. The exception holds because the AXI4-Lite
+registers see only every other ``clk`` edge, in the phase that section 3.1
+fixes.
+
+The two ends of these paths have clocks of different periods, so each
+multicycle must move the edges at the block's end, which the model times on
+``clk``: the capture end for the block's inputs and the launch end for its
+outputs. Without ``-start`` or ``-end``, SDC moves the setup edge at the
+capture clock and the hold edge at the launch clock, which here passes an
+input path that is too short for hold and an output path that is too slow
+for setup, and fails hold on every output. For an instance ``u_sce`` of the
+block, the exceptions are:
+
+.. code-block:: tcl
+
+   set axil_inputs [get_pins {u_sce/axil_rst_n u_sce/axil_awvalid
+       u_sce/axil_awaddr[*] u_sce/axil_wvalid u_sce/axil_wdata[*]
+       u_sce/axil_wstrb[*] u_sce/axil_bready u_sce/axil_arvalid
+       u_sce/axil_araddr[*] u_sce/axil_rready}]
+   set axil_outputs [get_pins {u_sce/axil_awready u_sce/axil_wready
+       u_sce/axil_bvalid u_sce/axil_bresp[*] u_sce/axil_arready
+       u_sce/axil_rvalid u_sce/axil_rdata[*] u_sce/axil_rresp[*]
+       u_sce/axil_irq}]
+   set_multicycle_path 2 -setup -end   -to      $axil_inputs
+   set_multicycle_path 1 -hold  -end   -to      $axil_inputs
+   set_multicycle_path 2 -setup -start -through $axil_outputs
+   set_multicycle_path 1 -hold  -start -through $axil_outputs
+
+Each path then has 2.5 ns for setup, and its hold is checked at its launch
+edge. The inputs are named with ``-to``, because OpenSTA merges two
+``-through`` exceptions that differ only in ``-start`` and ``-end``.
 
 4.3 Reset inputs
 ----------------
@@ -234,8 +265,12 @@ with no hold arc.
 Each reset is driven together with the units across its interfaces. The
 core reset ``rst_n`` goes with the back-end engine, the pass-through reset
 ``dma_rst_n`` with the DMA engine and the memory controller, and
-``axil_rst_n`` with the firmware's AXI4-Lite master. The pass-through has no
-ready, so it is reset with its source and sink and never with the engine.
+``axil_rst_n`` with the firmware's AXI4-Lite master. The master's reset must
+not stop the divider that drives ``axi_clk_en``, which keeps alternating while
+``axil_rst_n`` is low, at power-up too (section 3.1). Each reset is held low
+for at least two cycles of its clock, ``axi_clk`` for ``axil_rst_n`` and
+``clk`` for the others. The pass-through has no ready, so it is reset with its
+source and sink and never with the engine.
 After a core reset the outstanding responses and destage commands are lost,
 and the host side must issue those requests again. The effect of each reset
 alone is given in section 3.2 of the interface specification.

@@ -75,10 +75,11 @@ scan_out               out    16     clk       Scan chain outputs, defined in sh
 ---------------------------
 
 ``rsp_data`` and ``dst_data`` are 0 in every cycle in which their valid is 0.
-``dma_out_data`` holds the last beat while ``dma_out_valid`` is 0, because the
-data registers load only with a valid beat and have no reset. It is undefined
-from power-up until the first beat. Every ready and valid output is 0 while
-the logic behind it is in reset or initializing.
+``dma_out_data`` holds the last beat that left on ``dma_out`` while
+``dma_out_valid`` is 0, because the data registers load only with a valid beat
+and have no reset. A beat dropped by ``dma_rst_n`` never appears there. It is
+undefined from power-up until the first beat. Every ready and valid output is 0
+while the logic behind it is in reset or initializing.
 
 2 Formats
 =========
@@ -178,29 +179,34 @@ signals from ``axi_clk`` rising edges and samples the slave's outputs at them.
 
 The three resets are asynchronous inputs, active low. Each is synchronized in
 two stages in its own clock domain, so it takes effect 2 to 3 cycles of its
-clock after it is asserted and ends 2 to 3 cycles after it is released. Reset
-of one domain alone acts as given below.
+clock after it is asserted and ends 2 to 3 cycles after it is released. Each
+reset must be held low for at least two cycles of its clock, and
+``axi_clk_en`` keeps alternating while ``axil_rst_n`` is low, at power-up too.
+The clock of ``axil_rst_n`` is ``axi_clk``, and that of ``rst_n`` and
+``dma_rst_n`` is ``clk``. Reset of one domain alone acts as given below.
 
 ==============  ==================================================================
 Reset           Effect
 ==============  ==================================================================
 rst_n           Clears the engine. Lookups in flight, skid buffers, response and
                 command queues and the ordering table are emptied. The current
-                epoch returns to 0 with no frozen epoch, counters, status and
-                interrupt causes are cleared, and destaging is disabled (section
-                5.6). The directory and bitmaps are then cleared by an
-                initialization sweep of 256 cycles. ``hw_ready``, ``hr_ready`` and
-                ``cpl_ready`` are 0 until the sweep ends. Control registers on
-                ``axi_clk`` and the pass-through are not touched
+                epoch returns to 0 with no frozen epoch. The counters,
+                RESPONSE_COUNT, FENCE_RESPONSES0 to 3, status and interrupt
+                causes are cleared, and destaging is disabled (section 5.6).
+                The directory and bitmaps are then cleared by an initialization
+                sweep of 256 cycles. ``hw_ready``, ``hr_ready`` and ``cpl_ready``
+                are 0 until the sweep ends. Control registers on ``axi_clk`` and
+                the pass-through are not touched
 axil_rst_n      Clears the AXI4-Lite slave and INT_ENABLE. A transfer in progress
-                is dropped. All ready and valid outputs of the slave and
-                ``axil_irq`` are 0 during the reset. Lookups go on
+                is dropped. An action write whose handshake has passed is still
+                taken. All ready and valid outputs of the slave and ``axil_irq``
+                are 0 during the reset. Lookups go on
 dma_rst_n       Clears both pass-through valid stages. Beats that arrive during
                 the reset are dropped and ``dma_out_valid`` is 0. A core reset
                 never drops a beat
 ==============  ==================================================================
 
-An action register write (section 4.3) while the core is in reset or
+A FENCE, SEAL or DESTAGE_ENABLE write while the core is in reset or
 initializing returns SLVERR and has no effect.
 
 4 AXI4-Lite registers
@@ -213,19 +219,22 @@ The slave handles one transfer at a time. A write is taken when
 ``axil_awvalid`` and ``axil_wvalid`` are both 1, and both readies rise together
 for one ``axi_clk`` cycle. Its response follows in the next cycle and is held
 until ``axil_bready``. A read is taken when ``axil_arvalid`` is 1, and its data
-follows in the next cycle and is held until ``axil_rready``. Where a read and a
-write are both presented in the same cycle, the read is taken first, so it
-returns the value from before the write. ``axil_wstrb`` is not read, because
-every register is written whole. Addresses are byte addresses of 32-bit
-registers. A read of an unmapped address returns 0 with SLVERR, and a write to
-an unmapped or read-only address returns SLVERR and has no effect. A read of a
-write-only register returns 0 with OKAY.
+follows in the next cycle and is held until ``axil_rready``. A read returns the
+value that the register holds in the ``clk`` cycle that ends with the edge at
+which its address is taken. Where a read and a write are both presented in the
+same cycle, the read is taken first, so it returns the value from before the
+write. ``axil_wstrb`` is not read, because every register is written whole.
+Addresses are byte addresses of 32-bit registers. An address that is not a
+multiple of 4 is unmapped. A read of an unmapped address returns 0 with SLVERR,
+and a write to an unmapped or read-only address returns SLVERR and has no
+effect. A read of a write-only register returns 0 with OKAY.
 
 4.2 Register map
 ----------------
 
 The registers are listed below. Counters are 32 bits, count up from 0 after a
-core reset and wrap.
+core reset and wrap. Bits that the table does not name read 0 and are ignored
+on write.
 
 ======  =================  ======  ============================================
 Offset  Name               Access  Content
@@ -234,7 +243,8 @@ Offset  Name               Access  Content
 0x004   STATUS             RO      Section 4.4
 0x008   FENCE              WO      Action: request a fence
 0x00C   SEAL               WO      Action: [1:0] epoch to seal
-0x010   DESTAGE_ENABLE     WO      Action: bit 0 set to 1 enables destaging
+0x010   DESTAGE_ENABLE     WO      Action: bit 0 set to 1 enables destaging.
+                                   A write with bit 0 at 0 has no effect
 0x014   INT_STATUS         RW1C    Sticky interrupt causes, section 4.5
 0x018   INT_ENABLE         RW      [3:0] enable of each cause
 0x020   RESPONSE_COUNT     RO      Host lookups merged since reset (section 5.5)
@@ -290,7 +300,8 @@ Bits     Field             Content
 11:8     frozen            Bit e set while epoch e is frozen
 15:12    sealed            Bit e set while epoch e is frozen and sealed
 17:16    oldest            Oldest frozen epoch, valid when any is frozen
-18       scanning          The scanner works on the oldest frozen epoch
+18       scanning          The oldest frozen epoch is sealed and destaging is
+                           enabled, until that epoch retires
 23:19    reserved          0
 31:24    table_used        Ordering table entries in use
 =======  ================  =====================================================
@@ -299,8 +310,9 @@ Bits     Field             Content
 --------------------
 
 INT_STATUS bits are set by the core and stay set until a write of 1 to the
-bit. ``axil_irq`` is 1 while any bit of INT_STATUS AND INT_ENABLE is 1, and
-follows both on the next ``axi_clk`` edge. The causes are given below.
+bit. A cause raised in the cycle of its clear stays set. ``axil_irq`` is 1
+while any bit of INT_STATUS AND INT_ENABLE is 1, and follows both on the next
+``axi_clk`` edge. The causes are given below.
 
 =====  ============  ================================================
 Bit    Name          Set when
@@ -446,7 +458,11 @@ Fence with four epochs open             The fence waits in the intake until an e
 Seal before its fence passed            SLVERR, no effect
 Seal of a later epoch first             Taken. The scanner still waits for the oldest
                                         frozen epoch to be sealed
-Duplicate or stale completion           Dropped and counted
+Duplicate or stale completion           Dropped and counted while no table entry holds its
+                                        slot and epoch. Otherwise it is taken as that entry's
+                                        completion, so the back end must not repeat a
+                                        completion once it has received a later command of
+                                        the same slot and epoch
 Full set                                Write answered set full, nothing changes
 Full ordering table                     Destage lookups wait, other sources go on
 Full response queue                     Host lookups wait, other sources go on

@@ -95,7 +95,8 @@ Full set                          A write with neither a free nor a clean way is
 Full ordering table               The destage source takes part only while a table entry is free
 Full response or command queue    Host or destage lookups wait for a queue entry
 Four epochs open                  The fence waits in the intake, and a second FENCE write is refused
-Stale or duplicate completion     No table entry matches, and the intake drops it without a lookup
+Stale or duplicate completion     No table entry holds its slot and epoch, and the intake drops it
+                                  without a lookup
 Core reset                        Engine and tables cleared, memories swept, destaging disabled
 AXI4-Lite or pass-through reset   Only the slave or the two valid stages are cleared
 ================================  ===================================================================
